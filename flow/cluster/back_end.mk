@@ -35,12 +35,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 export POST_CTS_TCL           = $(CLUSTER_FLOW)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL   = $(CLUSTER_FLOW)/pre_global_route.tcl
-# After the tree about 40 gcells under the fabric logic stay short of
-# horizontal tracks (runs/cluster_cts_3.rst, three attempts), so global
-# routing ends with that overflow and detailed routing takes it. It stands
-# in the pending list until the fabric logic is spread.
-export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
-                                -allow_congestion
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export PRE_FINAL_REPORT_TCL   = $(CLUSTER_FLOW)/layer_rc.tcl
 
 # ----------------------------------------------------------------------------

@@ -12,6 +12,10 @@ CLUSTER_RESULTS := $(CLUSTER_BUILD)/results/asap7/sdm_cluster/base
 CLUSTER_REPORTS := $(CLUSTER_BUILD)/reports/asap7/sdm_cluster/base
 CLUSTER_STAMP   := $(CLUSTER_ROOT)/scripts/stamp.sh
 CLUSTER_THREADS := 4
+# The stages from the clock tree on run once the tile is routed, when the
+# machine has room for more threads. Each count is fixed, so that a run
+# repeats exactly.
+CLUSTER_BACK_THREADS := 8
 
 # ----------------------------------------------------------------------------
 # Tile views
@@ -41,7 +45,8 @@ CLUSTER_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   NUM_CORES=$(CLUSTER_THREADS) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
 
-CLUSTER_BACK = $(subst $(CLUSTER_FLOW)/config.mk,$(CLUSTER_FLOW)/back_end.mk,$(CLUSTER_ORFS))
+CLUSTER_BACK = $(subst NUM_CORES=$(CLUSTER_THREADS),NUM_CORES=$(CLUSTER_BACK_THREADS),\
+  $(subst $(CLUSTER_FLOW)/config.mk,$(CLUSTER_FLOW)/back_end.mk,$(CLUSTER_ORFS)))
 
 .PHONY: cluster-abstract cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt \
   cluster-route cluster-final \
@@ -72,7 +77,7 @@ CLUSTER_SYNTH_INPUTS = $(CLUSTER_FLOW)/config.mk $(CLUSTER_FLOW)/sdm_cluster.sdc
 CLUSTER_VIEWS_INPUTS = $(CLUSTER_FLOW)/tile_blackbox.tcl $(CLUSTER_FLOW)/outline.tcl $(TILE_VIEWS)/sdm_tile.lef
 CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_FLOW)/outline.tcl $(CLUSTER_FLOW)/floorplan.tcl \
   $(CLUSTER_FLOW)/channels.tcl $(CLUSTER_FLOW)/pins.tcl $(CLUSTER_FLOW)/pdn.tcl $(CLUSTER_ROOT)/flow/common/scan_swap.tcl
-CLUSTER_PLACE_INPUTS = $(CLUSTER_FLOW)/scan_stitch.tcl
+CLUSTER_PLACE_INPUTS = $(CLUSTER_FLOW)/scan_stitch.tcl $(CLUSTER_FLOW)/pre_global_place.tcl
 CLUSTER_CTS_INPUTS = $(CLUSTER_FLOW)/back_end.mk $(CLUSTER_FLOW)/pre_cts.tcl $(CLUSTER_FLOW)/post_cts.tcl \
   $(CLUSTER_FLOW)/clock_trunk.tcl $(CLUSTER_FLOW)/clock_balance.tcl $(CLUSTER_ROOT)/flow/common/sram_clocks.tcl \
   $(CLUSTER_ROOT)/flow/common/clock_nets.tcl $(CLUSTER_ROOT)/flow/common/clock_report.tcl \

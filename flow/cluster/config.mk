@@ -63,10 +63,17 @@ export MAX_ROUTING_LAYER = M7
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# After the tree, global routing overflowed in about 40 gcells under the
+# fabric logic, where the FIFO and link buses meet the router, while the
+# strip as a whole used 13.5% of its tracks (runs/cluster_cts_4.rst). A lower
+# density everywhere lengthened the buses and made it worse
+# (runs/cluster_place_6.rst), so placement is routability-driven instead and
+# inflates only the cells in congested gcells.
+export PRE_GLOBAL_PLACE_TCL  = $(CLUSTER_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/scan_stitch.tcl
 export PLACE_DENSITY       = 0.60
 export GPL_TIMING_DRIVEN   = 1
-export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT     = 100
 export HOLD_SLACK_MARGIN   = 10
 export SKIP_REPORT_METRICS = 1
@@ -74,7 +81,10 @@ export SKIP_REPORT_METRICS = 1
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# Horizontal tracks in the south strip are what the top runs short of, so
-# M4 and M6 keep 15% in reserve instead of the platform's 25%. Read by
-# flow/common/pre_global_route.tcl and by the placement report's trial route.
-export SDM_LAYER_ADJUSTMENTS = M2 0.20 M3 0.20 M4 0.10 M5 0.20 M6 0.10 M7 0.20
+# Horizontal tracks in the south strip are what the top runs short of. Under
+# the fabric logic about 1,190 horizontal wires cross the strip at x = 690 um,
+# and with 10% of M4 and M6 in reserve the two M5 strap columns there, whose
+# via stacks block M4, overflowed by one track a gcell. M4 and M6 carry no
+# cell pins, so they keep no reserve. Read by pre_global_place.tcl,
+# flow/common/pre_global_route.tcl and the placement report's trial route.
+export SDM_LAYER_ADJUSTMENTS = M2 0.20 M3 0.20 M4 0.00 M5 0.20 M6 0.00 M7 0.20

@@ -24,6 +24,8 @@ proc route_for_congestion {stage} {
   global_route -allow_congestion -verbose -congestion_iterations 10 \
     -congestion_report_file $::env(REPORTS_DIR)/cluster_${stage}_congestion.rpt
 }
+# Clock wires on M5, as the tree was built and balanced
+set_wire_rc -clock -layer M5
 if {$stage eq "grt"} {
   route_for_congestion $stage
   estimate_parasitics -global_routing
