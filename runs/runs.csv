@@ -33,3 +33,4 @@ sdm_tile route 3 (banks 0.288 um apart),0.0,0.0,,0,0,
 sdm_tile signoff 2 (route 3; ir, slack, port buffers open),-5.3,-13.1,-4.2,,0,3777.9
 sdm_cluster place 9 (routability-driven; trial route after placement),147.0,0.0,0.4,0,,3106.8
 sdm_cluster grt 1 (routed tile route 4 views; no M4 and M6 reserve),61.6,0.0,-19.4,0,,
+sdm_tile route 4 (route 3 rebuilt from an empty build; sign-off figures),-5.3,-13.1,-4.2,0,0,3777.9

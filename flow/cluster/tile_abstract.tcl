@@ -36,19 +36,8 @@ foreach lib [glob -nocomplain $lib_dir/fakeram_256x*.lib] {
   read_liberty $lib
 }
 
-# write_timing_model counts an input's driving cell into every arc (about
-# 25 ps), so the tile's constraints are read without set_driving_cell.
-set handle [open $tile_sdc]
-set lines [split [read $handle] "\n"]
-close $handle
-set views_sdc $output_dir/sdm_tile_views.sdc
-set handle [open $views_sdc w]
-foreach line $lines {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
-    puts $handle $line
-  }
-}
-close $handle
+source [file join [file dirname [info script]] views_sdc.tcl]
+set views_sdc [write_views_sdc $tile_sdc $output_dir/sdm_tile_views.sdc]
 
 # A tile with a built tree is timed with propagated clocks and, once
 # routed, with its extracted parasitics (TILE_SPEF).

@@ -27,9 +27,10 @@ foreach lib [glob -nocomplain $lib_dir/fakeram_256x*.lib] {
   read_liberty $lib
 }
 
+source [file join [file dirname [info script]] views_sdc.tcl]
 set ::clock_tree_built 1
 read_db $tile_odb
-read_sdc $tile_sdc
+read_sdc [write_views_sdc $tile_sdc $output_dir/sdm_tile_latency_$view.sdc]
 set_propagated_clock [all_clocks]
 
 # Clock wires on M5, as the tile's own flow estimates them. The platform's

@@ -32,8 +32,11 @@ add_pdn_connect -grid tile -layers {M5 M6}
 # ----------------------------------------------------------------------------
 # The macros' supply pins are horizontal M4 bars across their full width. M5
 # straps over each macro cross every bar and meet the tile's M6 straps.
+# The tile's M5 straps run up to the macros' top and bottom edges. With the
+# rows' halo of 1.08 um they stopped short of the last rail under each
+# macro, which then reached a strap only at the macro's sides (VSS 0.79%).
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {fakeram_256x64 fakeram_256x128} -halo {2.16 1.08 2.16 1.08}
+  -cells {fakeram_256x64 fakeram_256x128} -halo {2.16 0 2.16 0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -79,14 +79,16 @@ proc own_read_flat {corner} {
   read_verilog [lindex $cluster 0]
   link_design sdm_cluster
 
-  set tiles {}
+  # A net that crosses a tile's edge is kept from the file read last. The
+  # tile's side of its clock net runs from the pin to the first buffer and
+  # is the longer one, so the tiles are read after the cluster.
+  read_spef [lindex $cluster 1]
   for {set index 0} {$index < 6} {incr index} {
     if {[get_cells -quiet u_tile$index] eq ""} {
       error "the cluster netlist has no instance u_tile$index"
     }
     read_spef -path u_tile$index [lindex $tile 1]
   }
-  read_spef [lindex $cluster 1]
 
   foreach {label source} [list sdm_tile $tile sdm_cluster $cluster] {
     lassign $source netlist spef parasitics clock_tree stage
