@@ -7,7 +7,7 @@ BUILD       := build
 SIGNOFF     := signoff
 LEVELS      := sdm_tile sdm_cluster
 
-.PHONY: all ci bench early model signoff tile-views lock clean-signoff
+.PHONY: all ci bench early model signoff tile-views images lock clean-signoff
 
 all: ci
 
@@ -59,6 +59,14 @@ signoff:
 	step=own-revision-b; run $$step $(MAKE) --no-print-directory own-revision-b; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF: failed:$$failed"; exit 1; fi; \
 	echo "MAKE SIGNOFF: every level signed off and every own check passed"
+
+# Pictures of the routed layouts in runs/, from each level's GDS. The
+# cluster's stops at M6, under its M7 to M9 supply straps.
+CLUSTER_FINAL := $(BUILD)/flow_cluster/results/asap7/sdm_cluster/base
+
+images:
+	$(PYTHON_EXE) flow/common/gds_image.py $(TILE_FINAL)/6_final.gds runs/sdm_tile_routed.png 360
+	$(PYTHON_EXE) flow/common/gds_image.py $(CLUSTER_FINAL)/6_final.gds runs/sdm_cluster_routed.png 1600 60
 
 # ----------------------------------------------------------------------------
 # Continuous integration

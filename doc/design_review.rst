@@ -74,9 +74,10 @@ been made, so those rows stay open.
        most 840 ps.
      - sign-off timing of both levels at the revision B budgets, flat timing
        across the hierarchy
-     - open: the cluster's tree holds its registers 1.6 ps before the tiles'
-       port registers at SS (``cluster_cts_4``); routed timing of the
-       cluster and the revision B run are not made yet
+     - offset met, timing open: on both routed levels the top's registers
+       stand 5.6 ps after the tiles' port registers at SS and 6.0 ps before
+       them at FF (flat, ``cluster_signoff_1``); the revision B run then
+       misses setup by 10.1 ps on a path inside the router, not at a port
    * - DR-5
      - An eight-entry fabric-to-core FIFO holds write pointer 6 and read
        pointer 4. ``rst_fab_n`` alone cleared the write pointer, so the core
@@ -181,8 +182,9 @@ been made, so those rows stay open.
        both terms counted (specification, section 8.2).
      - sign-off timing of both levels at the revision B budgets, flat timing
        across the hierarchy
-     - budget in the SDC; the routed tile meets it (setup +3.8 ps at SS,
-       ``tile_signoff_1``); the cluster's revision B timing is open
+     - budget in the SDC; the routed tile meets it (setup +8.6 ps at SS,
+       ``tile_route_5``); flat revision B timing of both routed levels
+       misses only inside the router (``cluster_signoff_1``)
    * - SR-6
      - The wait limit counted per DMA packet, so a 256-beat data write of 512
        packets could hold the port for 512 x 1,024 core cycles (about

@@ -35,7 +35,9 @@ extracted parasitics and its clock tree, from an SDC without
 port. The cluster's GDS merges the routed tile's GDS. The cluster balances
 its own registers to the tiles' port registers with the latencies that
 ``make tile-views`` writes beside the views (``sdm_tile_latency_slow.tcl``
-and ``sdm_tile_latency_fast.tcl``).
+and ``sdm_tile_latency_fast.tcl``). These are measured from the same SDC,
+from the tile's clock pin, since the cluster's tap buffer and not the SDC's
+driving cell drives that pin.
 
 2 Pins
 ==============================================================================

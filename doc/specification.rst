@@ -455,6 +455,12 @@ M7        none                                  straps over everything, joined
 M8, M9    none                                  mesh
 ========  ====================================  ================================
 
+In a tile the M5 straps run up to the top and bottom edges of each macro,
+and in the top they run 0.54 um into each tile's halo, so that the last
+rail of the rows next to a macro meets a strap every 5.4 um. Stopped at the
+rows' halo, they missed that rail, which was then fed only from the
+macro's sides.
+
 The top's supplies are fed at the flip-chip bumps, modelled as source points
 on M9 under each bump pad. The drops of the two levels add, so the 2% static
 drop allowed per rail is shared out as 0.6% inside a tile and 1.4% in the top.

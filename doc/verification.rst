@@ -104,12 +104,11 @@ was seen to fail on a copy of the RTL with the reset of ``bvalid_q`` removed.
 The Murphi models and their results are described in the model-checking
 chapter of the specification.
 
-On the routed tile, ``signoff run`` passed its gate-level simulation (the
-bench on the synthesized and the final netlist, from three random starts
-and from all ones), equivalence, LVS and DRC (``runs/tile_signoff_1.rst``).
-The own scan shift simulation flushed a pattern through the tile's 8
-chains on its final netlist (4,074 scan flops) and through the cluster's 54
-chains on the cluster's clock-tree netlist (4,973 scan flops, tiles as
-black boxes of one flop a chain). The cluster has no routed netlist yet, so
-its gate-level simulation, equivalence and the scan shift on its routed
-netlist have not been run.
+On the routed tile and the routed cluster, ``signoff run`` passed its
+gate-level simulation (the bench on the synthesized and the final netlist,
+from random starts and from all ones), equivalence with the synthesized
+netlist, equivalence with the RTL, LVS and the crossing check
+(``runs/tile_route_5.rst``, ``runs/cluster_signoff_1.rst``). The own scan
+shift simulation flushed a pattern through the tile's 8 chains (4,074 scan
+flops) and the cluster's 54 chains (4,973 scan flops, tiles as black boxes
+of one flop a chain) on the final netlists of both levels.

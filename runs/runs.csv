@@ -34,3 +34,9 @@ sdm_tile signoff 2 (route 3; ir, slack, port buffers open),-5.3,-13.1,-4.2,,0,37
 sdm_cluster place 9 (routability-driven; trial route after placement),147.0,0.0,0.4,0,,3106.8
 sdm_cluster grt 1 (routed tile route 4 views; no M4 and M6 reserve),61.6,0.0,-19.4,0,,
 sdm_tile route 4 (route 3 rebuilt from an empty build; sign-off figures),-5.3,-13.1,-4.2,0,0,3777.9
+sdm_cluster cts 5 (tile latency without the port's driving cell; four trunk delay stages),14.7,0.0,-36.3,,,
+sdm_cluster grt 2 (on tree 5),83.0,0.0,-18.2,0,,
+sdm_cluster route 1 (17 passes; GDS with tile route 5),,,,0,0,
+sdm_tile route 5 (M5 straps up to the SRAM edges; sign-off figures),8.6,0.0,-12.9,0,0,3781.8
+sdm_tile eco 1 (repair on the routed database; router markers left; stopped),,,,,569,
+sdm_cluster signoff 1 (route 1; slack, electrical, ir, levels open),-10.1,-22.9,-21.1,,0,3969.1

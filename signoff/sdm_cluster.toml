@@ -94,3 +94,52 @@ reason = "the router sends only the five defined packet ops, so no cluster input
 module = "sdm_router"
 text   = ["default: begin"]
 reason = "no input leads to an unused state code: the state register resets to IDLE and every transition names a defined state"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+to     = ["u_tile*.rst_core_n"]
+modes  = ["func"]
+reason = "each tile synchronizes rst_core_n itself (specification, section 2.2), and the tile's own sign-off checks that synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_fab_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released through the top's reset synchronizers of each domain (specification, section 2.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_fab_reset.rst_async_n"]
+modes  = ["func"]
+reason = "the fabric reset's asserted edge, which clears the core side of the crossing control and is released through its own synchronizer (specification, section 2.3)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_crossing.core_ready", "u_crossing.fab_ready"]
+modes  = ["func"]
+reason = "each domain's ready flag, taken into the other domain through a two-flop synchronizer (specification, section 2.3)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_aw_fifo.wr_gray", "u_aw_fifo.rd_gray", "u_w_fifo.wr_gray", "u_w_fifo.rd_gray", "u_ar_fifo.wr_gray", "u_ar_fifo.rd_gray", "u_r_fifo.wr_gray", "u_r_fifo.rd_gray", "u_b_fifo.wr_gray", "u_b_fifo.rd_gray"]
+modes  = ["func"]
+gated_by = ["u_crossing.core_ready", "u_crossing.fab_ready", "u_crossing.u_core_ready.data_out", "u_crossing.u_fab_ready.data_out"]
+reason = "Gray-coded pointers of the clock-crossing FIFOs, each bit through a two-flop synchronizer, which each side clears once both sides have stopped (specification, section 2.3)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_aw_fifo.g_entry[*].entry_data", "u_w_fifo.g_entry[*].entry_data", "u_ar_fifo.g_entry[*].entry_data", "u_r_fifo.g_entry[*].entry_data", "u_b_fifo.g_entry[*].entry_data"]
+modes  = ["func"]
+reason = "FIFO words, read only while the synchronized write pointer shows them written"
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]"]
+reason = "every beat is 16 bytes and address bits 3:0 are ignored (interface, section 5.1)"

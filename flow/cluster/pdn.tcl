@@ -38,5 +38,8 @@ add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # The tile's supply pins are its M6 straps. The halo keeps the cluster's own
 # rails and M5/M6 straps clear of the tile edge.
-define_pdn_grid -name tile -macro -cells sdm_tile -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+# The strip's M5 straps reach 0.54 um into the tiles' halo, past the last
+# rail of the strip. Cut at the rows' halo of 1.08 um, they missed that VSS
+# rail, which was fed only in the channels (4.8% drop at the flow's report).
+define_pdn_grid -name tile -macro -cells sdm_tile -voltage_domains CORE -halo {1.08 0.54 1.08 0.54}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078

@@ -2,7 +2,7 @@
 # ============================================================================
 # gds_image.py : small PNG of a GDS, metal layers only
 # ============================================================================
-# usage: $PYTHON_EXE gds_image.py GDS PNG WIDTH [LAYER_PROPERTIES]
+# usage: $PYTHON_EXE gds_image.py GDS PNG WIDTH [TOP_LAYER]
 
 import sys
 
@@ -19,9 +19,13 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.load_layout(gds_path, True)
-if len(sys.argv) > 4:
-    view.load_layer_props(sys.argv[4])
 view.max_hier()
+
+# A top's M8 and M9 mesh hides everything under it, so its picture can stop
+# at a lower layer (GDS layer number, 70 for M7).
+if len(sys.argv) > 4:
+    top_layer = int(sys.argv[4])
+    colours = {layer: colour for layer, colour in colours.items() if layer <= top_layer}
 
 # Metal drawing layers only, solid, so that cell outlines and fill markers
 # do not cover the wiring

@@ -33,13 +33,14 @@ TILE_CHECK      = openroad -python -exit -no_splash scripts/check_floorplan.py -
                   --config flow/tile/config.mk --floorplan $(TILE_RESULTS)/2_floorplan.odb
 
 .PHONY: tile-synth tile-floorplan tile-place tile-ci-place tile-report tile-check-floorplan FORCE
-.PHONY: tile-cts tile-grt tile-route tile-final
+.PHONY: tile-cts tile-grt tile-route tile-eco tile-final
 
 tile-synth:     $(TILE_RESULTS)/1_synth.odb
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-place:     $(TILE_REPORTS)/3_place_summary.txt
 tile-cts:       $(TILE_RESULTS)/4_cts.odb
 tile-grt:       $(TILE_RESULTS)/5_1_grt.odb
+tile-eco:       $(TILE_RESULTS)/5_4_eco.odb
 tile-route:     $(TILE_RESULTS)/5_route.odb
 tile-final:     $(TILE_RESULTS)/6_final.gds
 
@@ -85,6 +86,9 @@ $(TILE_STAMPS)/grt.sha: FORCE
 $(TILE_STAMPS)/route.sha: FORCE
 	@sh scripts/stamp.sh $@ flow/tile/config.mk flow/tile/back_end.mk
 
+$(TILE_STAMPS)/eco.sha: FORCE
+	@sh scripts/stamp.sh $@ flow/tile/eco.tcl flow/tile/eco_rc.tcl
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -120,8 +124,21 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_STAMPS)/cts.sha
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_STAMPS)/grt.sha
 	$(TILE_BACK) do-5_1_grt
 
-$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb $(TILE_STAMPS)/route.sha
-	$(TILE_BACK) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TILE_RESULTS)/5_3_fillcell.odb: $(TILE_RESULTS)/5_1_grt.odb $(TILE_STAMPS)/route.sha
+	$(TILE_BACK) do-5_2_route do-5_3_fillcell
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_3_fillcell.odb
+	cp $< $@
+	$(TILE_BACK) do-5_route.sdc
+
+# Repair on the routed database (make tile-eco). Its router does not yet
+# clear the spacing markers at the new cells (runs/tile_eco_1.rst), so the
+# final stages still take the router's own database. The database is
+# deleted first, so a run that stops before writing it fails.
+$(TILE_RESULTS)/5_4_eco.odb: $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_STAMPS)/eco.sha
+	rm -f $@
+	$(TILE_BACK) run RUN_SCRIPT=$(CURDIR)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
 
 $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
 	$(TILE_BACK) do-finish do-gds
