@@ -12,10 +12,12 @@ of route 5. The own checks then ran on the final netlists and extracted
 parasitics of both levels (``make own-checks own-revision-b``).
 
 The configuration had no ``[[crossing]]`` entry, and the low AXI address
-bits were not listed as unread, so the whole run failed crossings (3,191
+bits were not listed as unread, so that run failed crossings (3,191
 unlisted crossings) and structure. Both were written (specification,
-sections 2.2 and 2.3, interface, section 5.1) and the two checks were run
-again alone in their own folder, where they pass. The entries are:
+sections 2.2 and 2.3, interface, section 5.1), the pending list was set to
+the run's misses, and a second whole run with ``--record`` (twelve threads,
+26 minutes) ended ``SIGNOFF OPEN``: 25 checks pass, and ir, slack,
+electrical and levels stand in the pending list. The entries are:
 
 =================  ===========================================  ==============
 Scheme             From                                         Checked
@@ -91,9 +93,30 @@ flops), and SLVT cells are 5.2% of the cluster's cells.
 * Insertion: the trunk needs four delay stages to wait for the top's own
   tree (533.7 ps mean at SS), so the tiles' latest registers come at 624 ps.
 
-4 Not checked
+4 Run time of the whole chain
 ==============================================================================
 
-The whole run's crossings and structure results are those of the run
-without the entries; their passing results come from the run of those two
-checks alone. None of the failures was repaired in this run.
+``make signoff`` was not run as one command. Its steps were run in this
+session from an empty build folder, the cluster's placement beside the
+tile's route and most later steps beside other runs, with the times in the
+following table, which add up to about 4 h 40 min run one after the other.
+
+=====================================================  ==============  ========
+Step                                                   Threads         Time
+=====================================================  ==============  ========
+Tile, RTL to GDS (route 4, alone)                      8               69 min
+Tile views and latencies                               4               2 min
+Cluster, synthesis to placement                        4               14 min
+Cluster tree and global route                          8               14 min
+Cluster detailed route (beside the tile's route)       8               96 min
+Cluster fill, final report and GDS                     8               5 min
+Tile sign-off                                          4               21 min
+Cluster sign-off                                       8               38 min
+Own checks and revision B                              1               22 min
+=====================================================  ==============  ========
+
+5 Not checked
+==============================================================================
+
+The ``levels`` check stays open because the tile's own run is open. None
+of the failures was repaired in this run.
