@@ -461,6 +461,13 @@ rail of the rows next to a macro meets a strap every 5.4 um. Stopped at the
 rows' halo, they missed that rail, which was then fed only from the
 macro's sides.
 
+The top's M7 straps are 0.64 um wide, the widest the layer allows, and run
+every 2.7 um, alternating VDD and VSS; M7 carries almost no signal in the
+top. The M8 and M9 straps are 1.92 um wide every 6 um, within the 2 um
+width and 1 um spacing of wide straps on those layers. The top's drop sits
+mostly in these three layers: with them taken as ideal, the drop of route 1
+at the tiles fell from 1.61% to 0.57% (runs/cluster_route_2.rst).
+
 The top's supplies are fed at the flip-chip bumps, modelled as source points
 on M9 under each bump pad. The drops of the two levels add, so the 2% static
 drop allowed per rail is shared out as 0.6% inside a tile and 1.4% in the top.

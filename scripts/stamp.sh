@@ -13,7 +13,9 @@ for f in "$@"; do
   fi
 done
 mkdir -p "$(dirname "$stamp")"
-new=$(sha256sum "$@" | sha256sum | cut -d' ' -f1)
+# Only the content counts, in the order given, so a checkout at another path
+# keeps its stamps.
+new=$(for f in "$@"; do sha256sum < "$f"; done | sha256sum | cut -d' ' -f1)
 if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$new" ]; then
   echo "$new" > "$stamp"
 fi

@@ -33,6 +33,20 @@ export TILE_LATENCY_FILES     = $(TILE_VIEWS)/sdm_tile_latency_slow.tcl $(TILE_V
 export PRE_CTS_TCL            = $(CLUSTER_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
+
+# Repair at global route reads the estimates, which put route 1 about 15 ps
+# too well at FF for hold (flat hold -23.5 ps on the routed levels, on shift
+# paths between the link stage's request and response registers) and about
+# 10 ps too well at SS for setup (-10.1 ps in the router). The repair there
+# keeps that much more margin.
+export SDM_GRT_HOLD_MARGIN    = 30
+export SDM_GRT_SETUP_MARGIN   = 15
+
+# Route 1 broke the 0.32 ns slew limit on 305 pins at SS after extraction,
+# where the estimates had repaired them; the design repair after global
+# route keeps 20% of the limit in hand.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 10
 export POST_CTS_TCL           = $(CLUSTER_FLOW)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL   = $(CLUSTER_FLOW)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose

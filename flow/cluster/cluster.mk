@@ -77,12 +77,15 @@ CLUSTER_SYNTH_INPUTS = $(CLUSTER_FLOW)/config.mk $(CLUSTER_FLOW)/sdm_cluster.sdc
 CLUSTER_VIEWS_INPUTS = $(CLUSTER_FLOW)/tile_blackbox.tcl $(CLUSTER_FLOW)/outline.tcl $(TILE_VIEWS)/sdm_tile.lef
 CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_FLOW)/outline.tcl $(CLUSTER_FLOW)/floorplan.tcl \
   $(CLUSTER_FLOW)/channels.tcl $(CLUSTER_FLOW)/pins.tcl $(CLUSTER_FLOW)/pdn.tcl $(CLUSTER_ROOT)/flow/common/scan_swap.tcl
-CLUSTER_PLACE_INPUTS = $(CLUSTER_FLOW)/scan_stitch.tcl $(CLUSTER_FLOW)/pre_global_place.tcl
+CLUSTER_PLACE_INPUTS = $(CLUSTER_FLOW)/scan_stitch.tcl $(CLUSTER_ROOT)/flow/common/scan_port_buffer.tcl \
+  $(CLUSTER_FLOW)/pre_global_place.tcl
 CLUSTER_CTS_INPUTS = $(CLUSTER_FLOW)/back_end.mk $(CLUSTER_FLOW)/pre_cts.tcl $(CLUSTER_FLOW)/post_cts.tcl \
   $(CLUSTER_FLOW)/clock_trunk.tcl $(CLUSTER_FLOW)/clock_balance.tcl $(CLUSTER_ROOT)/flow/common/sram_clocks.tcl \
   $(CLUSTER_ROOT)/flow/common/clock_nets.tcl $(CLUSTER_ROOT)/flow/common/clock_report.tcl \
+  $(CLUSTER_ROOT)/flow/common/hold_repair.tcl $(CLUSTER_ROOT)/flow/common/flow_constraints.tcl \
   $(TILE_VIEW_FILES) $(TILE_VIEWS)/sdm_tile_latency_slow.tcl $(TILE_VIEWS)/sdm_tile_latency_fast.tcl
-CLUSTER_GRT_INPUTS = $(CLUSTER_FLOW)/back_end.mk $(CLUSTER_FLOW)/pre_global_route.tcl $(CLUSTER_ROOT)/flow/common/pre_global_route.tcl
+CLUSTER_GRT_INPUTS = $(CLUSTER_FLOW)/back_end.mk $(CLUSTER_FLOW)/pre_global_route.tcl $(CLUSTER_ROOT)/flow/common/pre_global_route.tcl \
+  $(CLUSTER_ROOT)/flow/common/hold_repair.tcl $(CLUSTER_ROOT)/flow/common/flow_constraints.tcl
 CLUSTER_ROUTE_INPUTS = $(CLUSTER_FLOW)/back_end.mk
 
 $(CLUSTER_STAMPS)/%.stamp: FORCE

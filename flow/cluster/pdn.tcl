@@ -20,9 +20,16 @@ add_pdn_stripe -grid cluster -layer M1 -width 0.018 -pitch 0.54 -offset 0 -follo
 add_pdn_stripe -grid cluster -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid cluster -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
 add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
-add_pdn_stripe -grid cluster -layer M7 -width 0.544 -spacing 2.156 -pitch 5.40  -offset 1.000
-add_pdn_stripe -grid cluster -layer M8 -width 1.600 -spacing 2.400 -pitch 8.00  -offset 2.000
-add_pdn_stripe -grid cluster -layer M9 -width 1.600 -spacing 2.400 -pitch 8.00  -offset 2.000
+# Route 1 dropped 1.61% (VDD) at the tiles with 0.544 um M7 straps every
+# 5.4 um and 1.6 um M8/M9 straps every 8 um. With M7 to M9 made ideal in the
+# same analysis the drop fell to 0.57%, with M8/M9 alone to 0.70%. M7 carries
+# almost no signal (0.01% of its tracks at global route), so its straps take
+# the deck's widest (0.64 um) at twice the density, and M8/M9 take 1.92 um
+# straps every 6 um (the deck allows 2 um, at 1 um spacing). The same
+# analysis with the layers' resistance scaled to match read 1.21%.
+add_pdn_stripe -grid cluster -layer M7 -width 0.640 -spacing 0.710 -pitch 2.70  -offset 1.000
+add_pdn_stripe -grid cluster -layer M8 -width 1.920 -spacing 1.080 -pitch 6.00  -offset 2.000
+add_pdn_stripe -grid cluster -layer M9 -width 1.920 -spacing 1.080 -pitch 6.00  -offset 2.000
 
 # Stock via arrays above M6 break the cut spacing of the deck (V6 and V7
 # 45 nm, V8 57 nm), so the cut pitches are set here.

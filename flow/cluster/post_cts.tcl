@@ -44,15 +44,12 @@ report_clock_balance
 # The port delays count from the mean arrival at the cluster's registers,
 # which exists only now, so the SDC is read again.
 log_cmd read_sdc $::env(CLUSTER_SDC)
+source [file join [file dirname [info script]] .. common flow_constraints.tcl]
 estimate_parasitics -placement
 repair_timing_helper -setup
 
-# The resizer can keep adding buffers, one a pass, on an endpoint that they
-# do not help, so hold repair is held to 20 passes. Its buffer limit
-# (RSZ-0060) would stop the stage, so that error is caught and reported.
-if {[catch {repair_timing_helper -hold -max_passes 20 -max_buffer_percent 30} message]} {
-  puts "post_cts: hold repair stopped: $message"
-}
+source [file join [file dirname [info script]] .. common hold_repair.tcl]
+bounded_hold_repair repair_timing_helper -max_passes 20
 detailed_placement
 check_placement -verbose
 global_connect

@@ -6,6 +6,8 @@
 # to the tiles and are wired in the RTL. Each chain serves one strip of the
 # die by x and snakes up and down it.
 
+source [file join [file dirname [info script]] ../common/scan_port_buffer.tcl]
+
 set block [ord::get_db_block]
 set chain_bits {clk_core {48 49 50} clk_fab {51 52 53}}
 
@@ -90,6 +92,35 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
+# A strip is about 270 um wide and mostly 23 um tall (the south strip, with
+# the channels between the tiles above it). Route 1 ordered each half of a
+# strip by y alone, so that neighbours in a chain stood up to 135 um apart:
+# 305 pins broke the slew limit at SS, most of them scan inputs. The chain
+# now runs west to east through columns 10 um wide, up one column and down
+# the next, so each hop stays within a column or two.
+set column_width [expr {10 * [$block getDbUnitsPerMicron]}]
+
+# Instances of {x y inst} entries in serpentine order by column
+proc serpentine {entries width} {
+  set columns {}
+  foreach entry $entries {
+    dict lappend columns [expr {[lindex $entry 0] / $width}] $entry
+  }
+  set order {}
+  set up 1
+  foreach column [lsort -integer [dict keys $columns]] {
+    set sorted [lsort -integer -index 1 [dict get $columns $column]]
+    if {!$up} {
+      set sorted [lreverse $sorted]
+    }
+    foreach entry $sorted {
+      lappend order [lindex $entry 2]
+    }
+    set up [expr {!$up}]
+  }
+  return $order
+}
+
 # A chain must not end on a synchronizer's first stage.
 set first_stage_pattern {*stage1*}
 
@@ -103,12 +134,7 @@ dict for {clock bits} $chain_bits {
 
   for {set c 0} {$c < $chain_count} {incr c} {
     set strip [lrange $members [expr {$c * $count / $chain_count}] [expr {($c + 1) * $count / $chain_count - 1}]]
-    set half  [expr {[llength $strip] / 2}]
-    set order {}
-    foreach entry [concat [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
-                          [lsort -integer -decreasing -index 1 [lrange $strip $half end]]] {
-      lappend order [lindex $entry 2]
-    }
+    set order [serpentine $strip $column_width]
     if {[string match $first_stage_pattern [[lindex $order end] getName]]} {
       set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
     }
@@ -136,12 +162,13 @@ dict for {clock bits} $chain_bits {
       set old_net [$buffer_input getNet]
       $buffer_input disconnect
       $buffer_input connect $previous
+      remove_dead $old_net
     } else {
       set old_net [$out_term getNet]
       $out_term disconnect
-      $out_term connect $previous
+      remove_dead $old_net
+      scan_port_buffer $block $out_term $previous $bit
     }
-    remove_dead $old_net
     set stray [$block findNet "scan_out\[$bit\]"]
     if {$stray ne "NULL" && $stray ne [$out_term getNet]} {
       utl::error FLW 925 "scan_stitch: net scan_out\[$bit\] is left beside the port"

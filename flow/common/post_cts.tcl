@@ -77,16 +77,12 @@ puts "post_cts: $isolated scan inputs isolated from port drivers"
 # Port budgets and repair
 # ----------------------------------------------------------------------------
 log_cmd read_sdc $::env(SDM_FLOW_SDC)
+source [file join [file dirname [info script]] flow_constraints.tcl]
 estimate_parasitics -placement
 repair_timing_helper -setup
 
-# The resizer can keep adding buffers, one a pass, on an endpoint that they
-# do not help (seen at -6.4 ps and at -0.03 ps, thousands of buffers), so
-# hold repair is held to 20 passes. Its buffer limit (RSZ-0060) would stop
-# the stage, so that error is caught and reported.
-if {[catch {repair_timing_helper -hold -max_passes 20 -max_buffer_percent 30} message]} {
-  puts "post_cts: hold repair stopped: $message"
-}
+source [file join [file dirname [info script]] hold_repair.tcl]
+bounded_hold_repair repair_timing_helper -max_passes 20
 detailed_placement
 check_placement -verbose
 global_connect

@@ -2,19 +2,30 @@
 # pre_global_route.tcl : bounded timing repair for the global-route step
 # ============================================================================
 
+# The margins of this step can differ from the tree's: SDM_GRT_HOLD_MARGIN
+# and SDM_GRT_SETUP_MARGIN, in ps, replace HOLD_SLACK_MARGIN and
+# SETUP_SLACK_MARGIN here when set.
+foreach {own stock} {SDM_GRT_HOLD_MARGIN HOLD_SLACK_MARGIN SDM_GRT_SETUP_MARGIN SETUP_SLACK_MARGIN} {
+  if {[info exists ::env($own)] && $::env($own) ne ""} {
+    set ::env($stock) $::env($own)
+    puts "pre_global_route: $stock $::env($own)"
+  }
+}
+
+source [file join [file dirname [info script]] flow_constraints.tcl]
+
 # The stock step calls repair_timing_helper once for setup and hold, with no
 # catch. The helper is wrapped here as after the tree: setup first, then hold
-# held to 20 passes, because the resizer can keep adding buffers on an
-# endpoint that they do not help. A buffer-limit error (RSZ-0060) is
-# reported instead of stopping the step.
+# in bounded rounds. A buffer-limit error (RSZ-0060) is reported instead of
+# stopping the step.
+source [file join [file dirname [info script]] hold_repair.tcl]
 if {[info commands ::orfs_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::orfs_repair_timing_helper
   proc ::repair_timing_helper {args} {
-    foreach kind {-setup -hold} extra {{} {-max_passes 20}} {
-      if {[catch {::orfs_repair_timing_helper $kind {*}$extra -max_buffer_percent 30 {*}$args} message]} {
-        puts "pre_global_route: repair_timing $kind stopped: $message"
-      }
+    if {[catch {::orfs_repair_timing_helper -setup -max_buffer_percent 30 {*}$args} message]} {
+      puts "pre_global_route: repair_timing -setup stopped: $message"
     }
+    bounded_hold_repair ::orfs_repair_timing_helper -max_passes 20 {*}$args
   }
 }
 

@@ -6,6 +6,8 @@
 # Each chain climbs the west half of its strip and comes down the east half,
 # so it starts and ends near the south edge, where the scan ports are.
 
+source [file join [file dirname [info script]] scan_port_buffer.tcl]
+
 set block [ord::get_db_block]
 
 set chain_count 0
@@ -103,18 +105,20 @@ for {set c 0} {$c < $chain_count} {incr c} {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # The tail drives scan_out through the port buffer if there is one.
+  # The tail drives scan_out through the port buffer, made here if the
+  # port has none.
   set out_term [$block findBTerm "scan_out\[$c\]"]
   lassign [scan_port_source $block $out_term] port_buffer old_net
   if {$port_buffer ne "NULL"} {
     set buffer_input [$port_buffer findITerm A]
     $buffer_input disconnect
     $buffer_input connect $previous
+    scan_remove_dead $block $old_net
   } else {
     $out_term disconnect
-    $out_term connect $previous
+    scan_remove_dead $block $old_net
+    scan_port_buffer $block $out_term $previous $c
   }
-  scan_remove_dead $block $old_net
 
   utl::info FLW 913 "scan_stitch: chain $c has [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }

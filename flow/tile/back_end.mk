@@ -27,6 +27,16 @@ export SRAM_CLOCK_BUFFER  = BUFx12_ASAP7_75t_SL
 # is kept from the tree on.
 export HOLD_SLACK_MARGIN  = 8
 
+# Global route's estimates read the fast corner's wires slower than the
+# extraction does: on route 5 the port paths' reference register (the mean
+# arrival) came 12 ps earlier after routing and the capturing branch only 5,
+# and the data path 8 ps faster, so scan_in[6] read +2.2 ps at global route
+# and -12.9 ps at sign-off. Setup read about 11 ps better at global route
+# than extracted. The repair at global route keeps that much more margin.
+# A hold margin of 25 ps took 5,269 buffers there and left setup at -13.9 ps.
+export SDM_GRT_HOLD_MARGIN  = 16
+export SDM_GRT_SETUP_MARGIN = 10
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------

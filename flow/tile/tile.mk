@@ -73,15 +73,16 @@ $(TILE_STAMPS)/report.sha: FORCE
 
 $(TILE_STAMPS)/place.sha: FORCE
 	@sh scripts/stamp.sh $@ flow/tile/config.mk flow/common/post_global_place.tcl \
-	  flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl
+	  flow/common/scan_stitch.tcl flow/common/scan_port_buffer.tcl flow/common/connect_supplies.tcl
 
 $(TILE_STAMPS)/cts.sha: FORCE
 	@sh scripts/stamp.sh $@ flow/tile/config.mk flow/tile/back_end.mk flow/tile/sdm_tile.sdc flow/common/pre_cts.tcl \
 	  flow/common/post_cts.tcl flow/common/clock_nets.tcl flow/common/clock_report.tcl \
-	  flow/common/sram_clocks.tcl
+	  flow/common/sram_clocks.tcl flow/common/hold_repair.tcl flow/common/flow_constraints.tcl
 
 $(TILE_STAMPS)/grt.sha: FORCE
-	@sh scripts/stamp.sh $@ flow/tile/config.mk flow/tile/back_end.mk flow/common/pre_global_route.tcl
+	@sh scripts/stamp.sh $@ flow/tile/config.mk flow/tile/back_end.mk flow/common/pre_global_route.tcl \
+	  flow/common/hold_repair.tcl flow/common/flow_constraints.tcl
 
 $(TILE_STAMPS)/route.sha: FORCE
 	@sh scripts/stamp.sh $@ flow/tile/config.mk flow/tile/back_end.mk
