@@ -40,3 +40,4 @@ sdm_cluster route 1 (17 passes; GDS with tile route 5),,,,0,0,
 sdm_tile route 5 (M5 straps up to the SRAM edges; sign-off figures),8.6,0.0,-12.9,0,0,3781.8
 sdm_tile eco 1 (repair on the routed database; router markers left; stopped),,,,,569,
 sdm_cluster signoff 1 (route 1; slack, electrical, ir, levels open),-10.1,-22.9,-21.1,,0,3969.1
+sdm_tile eco 2 (route 5; clock rules lifted, neighbour nets rerouted; stage timing),13.1,0.0,0.9,,0,

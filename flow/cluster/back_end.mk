@@ -34,12 +34,12 @@ export PRE_CTS_TCL            = $(CLUSTER_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 
-# Repair at global route reads the estimates, which put route 1 about 15 ps
-# too well at FF for hold (flat hold -23.5 ps on the routed levels, on shift
-# paths between the link stage's request and response registers) and about
-# 10 ps too well at SS for setup (-10.1 ps in the router). The repair there
-# keeps that much more margin.
-export SDM_GRT_HOLD_MARGIN    = 30
+# Repair at global route reads the estimates, which put the tile about
+# 15 ps too well at FF for hold and about 10 ps too well at SS for setup
+# (-10.1 ps in the cluster's router on route 1). The repair there keeps that
+# much more margin. A hold margin of 30 ps found 7,452 endpoints below it
+# and took about 1.5 buffers each.
+export SDM_GRT_HOLD_MARGIN    = 20
 export SDM_GRT_SETUP_MARGIN   = 15
 
 # Route 1 broke the 0.32 ns slew limit on 305 pins at SS after extraction,

@@ -3,7 +3,7 @@
 # ============================================================================
 # Runs in the flow's environment (make run) on 5_3_fillcell.odb and writes
 # 5_4_eco.odb. Only the cells it adds or resizes move, and only the nets
-# that they touch lose their wires and are routed again.
+# that they touch or that are wired across them are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set flow_dir [file dirname [file normalize [info script]]]
@@ -22,6 +22,7 @@ proc report_eco_timing {label} {
   foreach scene {slow fast} {
     foreach delay {max min} {
       puts "eco: $label $scene $delay"
+      report_checks -scenes $scene -path_delay $delay -group_path_count 1 -format end
       report_checks -scenes $scene -path_delay $delay -group_path_count 100 -slack_max 0 -format end
     }
   }
@@ -58,6 +59,14 @@ timed extract_before {
     $flow_dir/eco_rc.tcl >@ stdout 2>@ stderr
   read_spef $before_spef
 }
+
+# The port budgets count from the registers' mean arrival. Sign-off takes it
+# on the routed tree, while 4_cts.sdc holds the tree step's estimate (a
+# different reference register on route 6, and 7.5 ps more setup miss on
+# ex_bundle_valid), so the flow's SDC is read again on the extracted tree.
+read_sdc $::env(SDM_FLOW_SDC)
+source [file join $flow_dir .. common flow_constraints.tcl]
+set_propagated_clock [all_clocks]
 report_eco_timing before
 
 # Repair works on global-route estimates for the nets that it changes, while
@@ -170,59 +179,70 @@ timed port_buffers {
 # between the estimates on the new nets and their extraction after routing.
 set setup_margin 5
 
-# The reset gate's outputs start at the reset synchronizer on the south edge
-# and cross the whole tile to the north pins. The resizer estimates these
-# wires 10 ps faster than extraction and finds nothing to fix, so each path
-# within the margin gets a repeater halfway along its longest net, where
-# that net is longer than 40 um.
-proc pin_xy {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL"} {
-    return {}
-  }
-  lassign [$iterm getAvgXY] found x y
-  return [list $x $y]
-}
-
-set repeater_cell BUFx12f_ASAP7_75t_SL
+# The stage also split the reset gate's long nets with a repeater halfway.
+# On route 6 that made the path 7 ps slower after routing (the two halves
+# took 38.4 and 31.2 ps where the whole net took 62.5 ps), so it is gone.
 set repeaters 0
-timed repeaters {
-  set dbu [$block getDbUnitsPerMicron]
-  set splits [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $setup_margin] {
-    set longest 40.0
-    set best {}
-    set driver {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set direction [get_property $pin direction]
-      if {$direction eq "output"} {
-        set driver [pin_xy $pin]
-      } elseif {$direction eq "input" && [llength $driver]} {
-        set load [pin_xy $pin]
-        if {![llength $load]} {
-          continue
-        }
-        lassign $driver x0 y0
-        lassign $load x1 y1
-        set length [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
-        if {$length > $longest} {
-          set longest $length
-          set best [list $pin [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
-        }
+
+# ----------------------------------------------------------------------------
+# Own clock buffer for late launches to outputs
+# ----------------------------------------------------------------------------
+# On route 6 the reset synchronizer's output flop, which gates the valid
+# outputs, was clocked 35 ps after the registers' mean arrival, behind a leaf
+# buffer that drives six flops, and ex_bundle_valid missed setup at SS by
+# 5.3 ps with no cell on its path worth resizing. No ungated tree net that
+# arrives earlier runs within 90 um of the flop. A register that launches a
+# failing output path from behind a leaf buffer therefore gets a buffer of
+# its own, fed from the leaf's input net beside the leaf (7 ps earlier on
+# route 6). Taking the net one level higher stopped the resizer with
+# EST-0104. Hold repair below then sees the earlier launch.
+set clock_buffer_cell BUFx4_ASAP7_75t_SL
+set own_clock_buffers 0
+timed own_clock_buffer {
+  set launches {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 20 -slack_max 0] {
+    if {![llength [get_ports -quiet [get_full_name [get_property $path endpoint]]]]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects [get_property $path startpoint]]]/CLK]
+    if {[llength $clock_pin]} {
+      dict set launches [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  dict for {name pin} $launches {
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set leaf [$other getInst]
       }
     }
-    if {[llength $best]} {
-      dict set splits [get_full_name [lindex $best 0]] $best
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+      puts "eco: no leaf buffer in front of $name"
+      continue
     }
+    # The resizer makes the buffer, so that its parasitics stay consistent,
+    # and its input then moves up to the leaf's input net.
+    lassign [$leaf getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $clock_buffer_cell -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_clkbuf_ -net_name eco_clknet_
+    set inst ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set inst [$other getInst]
+      }
+    }
+    set input [$inst findITerm A]
+    $input disconnect
+    $input connect [[$leaf findITerm A] getNet]
+    [$iterm getNet] setSigType CLOCK
+    puts "eco: $name clocked by [$inst getName] beside [$leaf getName]"
+    incr own_clock_buffers
   }
-  dict for {name split} $splits {
-    lassign $split pin x y
-    insert_buffer -buffer_cell $repeater_cell -load_pins $pin -location [list $x $y] \
-      -buffer_name eco_repeater_ -net_name eco_repeater_net_
-    puts [format "eco: repeater before %s at (%.1f, %.1f)" $name $x $y]
-    incr repeaters
-  }
+  estimate_parasitics -global_routing
+  read_spef $before_spef
 }
 
 # ----------------------------------------------------------------------------
@@ -231,7 +251,12 @@ timed repeaters {
 timed repair_setup {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
+# The own clock buffers are edits outside the resizer, which leave its
+# parasitics marked invalid, and the hold repair then stops with EST-0104
+# unless they are estimated again.
 timed repair_hold {
+  estimate_parasitics -global_routing
+  read_spef $before_spef
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 20 \
     -max_buffer_percent 1 -verbose
 }
@@ -292,9 +317,8 @@ check_placement -verbose
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 # A net is routed again when its pins changed or one of its cells was added,
-# resized or moved. Every other net keeps its wires, and its guides are
-# dropped, so that track assignment and the first passes of the detailed
-# router see only the changed nets.
+# resized or moved. Every net keeps its guides, so that the router can rip up
+# any of them.
 set dirty {}
 foreach inst [dict keys $changed] {
   foreach iterm [$inst getITerms] {
@@ -313,29 +337,149 @@ foreach net [$block getNets] {
     dict set dirty $name $net
   }
 }
+set changed_nets [dict size $dirty]
+
+# Wiring beside the changed cells
+# The router's first three passes never move a net that still has its wires,
+# and an old wire on M1 to M3 over a new cell can short that cell's pin access
+# for good (four such shorts stayed through every pass on route 5). Every net
+# with wiring on those layers within two sites of a changed cell is therefore
+# routed again too.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set reach_x [expr {2 * $site_width}]
+set reach_y 36
+set near_boxes {}
+foreach inst [dict keys $changed] {
+  set box [$inst getBBox]
+  lappend near_boxes [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+    [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+}
+
+proc boxes_hit {boxes x0 y0 x1 y1} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 <= $bx1 && $x1 >= $bx0 && $y0 <= $by1 && $y1 >= $by0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The wire is decoded point by point. One decoder serves every net, because
+# deleting a decoder from Tcl frees it twice.
+set ::wire_decoder [odb::dbWireDecoder]
+proc wire_crosses {wire boxes layers} {
+  set decoder $::wire_decoder
+  $decoder begin $wire
+  set layer ""
+  set previous {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      return 0
+    }
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                  $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set previous {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      if {$op == $odb::dbWireDecoder_POINT} {
+        set point [$decoder getPoint]
+      } else {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+      }
+      if {![llength $previous]} {
+        set previous $point
+      }
+      lassign $previous x0 y0
+      lassign $point x1 y1
+      if {$layer in $layers && [boxes_hit $boxes [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
+                                  [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]} {
+        return 1
+      }
+      set previous $point
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+      if {$op == $odb::dbWireDecoder_TECH_VIA} {
+        set via [$decoder getTechVia]
+      } else {
+        set via [$decoder getVia]
+      }
+      set bottom [[$via getBottomLayer] getName]
+      set top [[$via getTopLayer] getName]
+      set layer [expr {$layer eq $bottom ? $top : $bottom}]
+    }
+  }
+}
+
+# Only nets whose pins come within 2 um of a changed cell are decoded.
+proc net_box {net} {
+  set box {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set rect [$term getBBox]
+    if {![llength $box]} {
+      set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, [$rect xMin])}] [expr {min($y0, [$rect yMin])}] \
+                 [expr {max($x1, [$rect xMax])}] [expr {max($y1, [$rect yMax])}]]
+    }
+  }
+  return $box
+}
+
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set neighbours 0
+timed neighbour_nets {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $dirty [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    set box [net_box $net]
+    if {$wire eq "NULL" || ![llength $box]} {
+      continue
+    }
+    lassign $box x0 y0 x1 y1
+    if {![boxes_hit $near_boxes [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+            [expr {$x1 + $margin}] [expr {$y1 + $margin}]]} {
+      continue
+    }
+    if {[wire_crosses $wire $near_boxes {M1 M2 M3}]} {
+      dict set dirty [$net getName] $net
+      incr neighbours
+    }
+  }
+}
+
 dict for {name net} $dirty {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $dirty] nets to route"
+puts "eco: [dict size $dirty] nets to route ($changed_nets changed, $neighbours beside the changed cells)"
 
 timed global_route {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 }
 
-set kept 0
+# Clock rules on kept wiring
+# The router applies a clock net's rule (double spacing) everywhere except
+# near its pins, where it tapers to the default rule, and it does not keep
+# that taper in the database. Read back, the tapered wiring beside the rails
+# gave 565 of the 570 markers of route 5. The rule is lifted from the clock
+# nets that keep their wires while the router runs, and restored after it.
+# A lifted net that the router rips up in a late pass is routed again to the
+# default rule only.
+set lifted {}
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [dict exists $dirty [$net getName]]} {
-    continue
-  }
-  if {[$net getWire] ne "NULL" && [llength [$net getGuides]]} {
-    $net clearGuides
-    incr kept
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && ![dict exists $dirty [$net getName]]} {
+    dict set lifted $net $rule
+    $net setNonDefaultRule NULL
   }
 }
-puts "eco: guides dropped on $kept routed nets"
+puts "eco: clock rule lifted from [dict size $lifted] routed nets"
 
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -346,9 +490,12 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-file delete -force $drc_report
+file delete -force {*}[glob -nocomplain $drc_report*]
 timed detailed_route {
-  detailed_route -output_drc $drc_report -verbose 1 {*}$route_args
+  detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 {*}$route_args
+}
+dict for {net rule} $lifted {
+  $net setNonDefaultRule $rule
 }
 
 # ----------------------------------------------------------------------------

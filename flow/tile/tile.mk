@@ -88,7 +88,8 @@ $(TILE_STAMPS)/route.sha: FORCE
 	@sh scripts/stamp.sh $@ flow/tile/config.mk flow/tile/back_end.mk
 
 $(TILE_STAMPS)/eco.sha: FORCE
-	@sh scripts/stamp.sh $@ flow/tile/eco.tcl flow/tile/eco_rc.tcl
+	@sh scripts/stamp.sh $@ flow/tile/eco.tcl flow/tile/eco_rc.tcl flow/tile/sdm_tile.sdc \
+	  flow/common/flow_constraints.tcl
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -128,14 +129,13 @@ $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_STAMPS)/grt.sha
 $(TILE_RESULTS)/5_3_fillcell.odb: $(TILE_RESULTS)/5_1_grt.odb $(TILE_STAMPS)/route.sha
 	$(TILE_BACK) do-5_2_route do-5_3_fillcell
 
-$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_3_fillcell.odb
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_4_eco.odb
 	cp $< $@
 	$(TILE_BACK) do-5_route.sdc
 
-# Repair on the routed database (make tile-eco). Its router does not yet
-# clear the spacing markers at the new cells (runs/tile_eco_1.rst), so the
-# final stages still take the router's own database. The database is
-# deleted first, so a run that stops before writing it fails.
+# Repair on the routed database (make tile-eco), routed clean on route 5
+# (runs/tile_eco_2.rst). The final stages take its database. It is deleted
+# first, so a run that stops before writing it fails.
 $(TILE_RESULTS)/5_4_eco.odb: $(TILE_RESULTS)/5_3_fillcell.odb $(TILE_STAMPS)/eco.sha
 	rm -f $@
 	$(TILE_BACK) run RUN_SCRIPT=$(CURDIR)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
