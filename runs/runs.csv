@@ -41,3 +41,7 @@ sdm_tile route 5 (M5 straps up to the SRAM edges; sign-off figures),8.6,0.0,-12.
 sdm_tile eco 1 (repair on the routed database; router markers left; stopped),,,,,569,
 sdm_cluster signoff 1 (route 1; slack, electrical, ir, levels open),-10.1,-22.9,-21.1,,0,3969.1
 sdm_tile eco 2 (route 5; clock rules lifted, neighbour nets rerouted; stage timing),13.1,0.0,0.9,,0,
+sdm_cluster place 10 (scan chains by column; M7-M9 grid widened),96.7,0.0,0.5,0,,2992.1
+sdm_tile grt 6 (try 3: hold margin 16 at global route; rounds),-2.7,-3.6,2.4,0,,
+sdm_tile route 6 (7 passes; sign-off before repair),-5.3,-9.5,6.2,0,0,3953.6
+sdm_tile eco 3 (run 7: own clock buffer; sign-off PASS),5.3,0.0,6.2,,0,3954.5

@@ -56,8 +56,28 @@ Run    Change                                    Stage (ps)   Sign-off
 3      flow's SDC read again                     -3.5         not run
 4, 5   buffer fed one level higher               EST-0104     n/a
 6      repeater removed                          EST-0104     n/a
-7      buffer made by ``insert_buffer``          see below    see below
+7      buffer made by ``insert_buffer``          +5.9         +5.3
 =====  ========================================  ===========  ===========
+
+Run 7 added 12 cells: the clock buffer ``eco_clkbuf_13041`` and 11 hold
+buffers, none resized, and routed 84 nets again (25 changed, 59 beside the
+changed cells) with no router marker after its last pass. Its sign-off is
+the tile's first whole pass:
+
+.. code-block:: text
+
+   SIGNOFF PASS sdm_tile: 27 passed; not applicable: frozen, antenna,
+     rebuilt, levels, goals, faults, record
+
+================================  ==============  ==============
+Check                             Route 6         Route 6 repaired
+================================  ==============  ==============
+Setup WNS, worst corner           -5.3 ps         +5.3 ps
+Hold WNS, worst corner            +6.2 ps         +6.2 ps
+Failing checks                    slack           none
+Power at TT                       51.9 mW         51.9 mW
+Cell area                         3,953.6 um2     3,954.5 um2
+================================  ==============  ==============
 
 4 Not checked
 ==============================================================================

@@ -32,10 +32,21 @@ proc own_level_source {level prefix flow corner} {
   }
   set views [own_env VIEW_DIR build/own_checks/views]
   set results build/$flow/results/asap7/$level/base
-  set netlist [own_first_file [list [own_env ${prefix}_NETLIST ""] \
-    build/signoff/$level/layout/final.v $results/6_final.v]]
-  set spef [own_first_file [list [own_env ${prefix}_SPEF ""] \
-    build/signoff/$level/parasitics/$corner.spef $results/6_final.spef]]
+  # The sign-off folder's netlist and SPEF are taken as a pair, and only when
+  # they are newer than the flow's final database. A sign-off folder left
+  # from an earlier route was once read with the new route's SPEF.
+  set signoff_netlist build/signoff/$level/layout/final.v
+  set signoff_spef build/signoff/$level/parasitics/$corner.spef
+  set final_odb $results/6_final.odb
+  if {[file readable $signoff_netlist] && [file readable $signoff_spef] && \
+      (![file exists $final_odb] || ([file mtime $signoff_netlist] >= [file mtime $final_odb] && \
+                                      [file mtime $signoff_spef] >= [file mtime $final_odb]))} {
+    set pair [list $signoff_netlist $signoff_spef]
+  } else {
+    set pair [list $results/6_final.v $results/6_final.spef]
+  }
+  set netlist [own_first_file [list [own_env ${prefix}_NETLIST ""] [lindex $pair 0]]]
+  set spef [own_first_file [list [own_env ${prefix}_SPEF ""] [lindex $pair 1]]]
 
   if {$netlist ne ""} {
     set stage final
