@@ -74,10 +74,11 @@ been made, so those rows stay open.
        most 840 ps.
      - sign-off timing of both levels at the revision B budgets, flat timing
        across the hierarchy
-     - offset met, timing open: on both routed levels the top's registers
-       stand 5.6 ps after the tiles' port registers at SS and 6.0 ps before
-       them at FF (flat, ``cluster_signoff_1``); the revision B run then
-       misses setup by 10.1 ps on a path inside the router, not at a port
+     - open: on route 2 of the cluster the top's registers stand 38.9 ps
+       after the tiles' port registers at SS and 5.0 ps after them at FF
+       (flat, ``cluster_signoff_2``), where the tree step read +4.5 ps and
+       -26.9 ps; the revision B run misses setup by 20.0 ps at SS on the
+       tiles' store-data inputs
    * - DR-5
      - An eight-entry fabric-to-core FIFO holds write pointer 6 and read
        pointer 4. ``rst_fab_n`` alone cleared the write pointer, so the core
@@ -182,9 +183,10 @@ been made, so those rows stay open.
        both terms counted (specification, section 8.2).
      - sign-off timing of both levels at the revision B budgets, flat timing
        across the hierarchy
-     - budget in the SDC; the routed tile meets it (setup +8.6 ps at SS,
-       ``tile_route_5``); flat revision B timing of both routed levels
-       misses only inside the router (``cluster_signoff_1``)
+     - budget in the SDC; the routed and repaired tile signs off (setup
+       +5.3 ps at SS, ``tile_eco_3``); flat revision B timing of both routed
+       levels misses by 20.0 ps at SS on the tiles' store-data inputs
+       (``cluster_signoff_2``)
    * - SR-6
      - The wait limit counted per DMA packet, so a 256-beat data write of 512
        packets could hold the port for 512 x 1,024 core cycles (about

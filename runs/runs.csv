@@ -45,3 +45,6 @@ sdm_cluster place 10 (scan chains by column; M7-M9 grid widened),96.7,0.0,0.5,0,
 sdm_tile grt 6 (try 3: hold margin 16 at global route; rounds),-2.7,-3.6,2.4,0,,
 sdm_tile route 6 (7 passes; sign-off before repair),-5.3,-9.5,6.2,0,0,3953.6
 sdm_tile eco 3 (run 7: own clock buffer; sign-off PASS),5.3,0.0,6.2,,0,3954.5
+sdm_cluster grt 3 (route 2; hold margin 20 at global route; rounds),28.9,0.0,11.1,0,,4169.0
+sdm_cluster route 2 (7 passes in 35.5 min; GDS with the repaired tile),,,,0,0,
+sdm_cluster signoff 2 (route 2; slack, electrical, clocks open),45.2,0.0,-17.9,,0,4169.0

@@ -16,15 +16,17 @@ bank-conflict replay, eight 64-bit data banks and two program RAMs.
 
 The RTL is frozen, and both outlines are fixed (specification, section 5.3).
 Both levels are routed to GDS with no router marker and have been through a
-whole `signoff run`. The tile passes every check except two, which stand in
-`signoff/pending` with their figures: hold at FF (-12.9 ps on 56 scan paths)
-and eight scan ports without port buffers. The repair stage on the routed
-database that is meant for both (`make tile-eco`) does not yet route clean.
-The cluster fails setup by 10.1 ps inside its router, hold by up to 21.1 ps
-at FF, the slew limit on 305 pins, the static drop of its share (1.6% and
-1.7% against 1.4%) and the port buffers of four scan ports; the list is in
-`signoff/pending`. The flat clock tree misses its insertion limit by 34 ps
-at SS. The design is **not signed off**.
+whole `signoff run`. The tile **signs off**: `signoff run` passes all 27 of
+its checks on route 6 with its repair stage (`make tile-final`, record in
+`runs/tile_eco_3.rst`). The cluster passes its static drop (0.94% and 0.89%
+against 1.4%), setup at every corner, its port buffers, DRC, LVS and the
+levels check, and fails hold by
+up to 17.9 ps at FF on 26 paths from a tile's response outputs into its link
+stage, the slew limit on 5 pins, and the clock slew limit on one clock pin;
+the list is in `signoff/pending`. Flat across both levels, the insertion
+delay now meets 590 ps, while the skew (146.6 ps at SS, with the SRAM clocks
+leading by design), hold and the clock offset between the levels at SS do
+not. The design is **not signed off**.
 
 ## Targets and results
 
@@ -33,22 +35,22 @@ measured figures and names the run that gave each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 900 MHz (1.111 ns) | tile setup +8.6 ps; cluster -10.1 ps on 5 router paths (TNS -22.9 ps); flat across both levels -10.1 ps (routed, extracted) | runs/tile_route_5.rst (runs/signoff.csv), runs/cluster_signoff_1.rst |
-| Hold at FF | met | tile -12.9 ps on 56 scan paths (TNS -191.5 ps); cluster -21.1 ps on 187 paths (TNS -788 ps); flat -23.5 ps | runs/tile_route_5.rst, runs/cluster_signoff_1.rst |
-| Fabric clock | 533 MHz (1.876 ns) | met at every corner (routed) | runs/cluster_signoff_1.rst |
-| Clock offset between the levels | top registers within 10 ps of the tiles' port registers | +5.6 ps at SS, -6.0 ps at FF (flat, routed) | runs/cluster_signoff_1.rst |
-| Tile cells | about 26,000 (first estimate) | 26,246 routed (taps and fill aside), 18,555 without buffers and ties, 20,690 at synthesis | runs/tile_route_5.rst |
-| Cluster own cells | about 12,000 (first estimate) | 27,566 routed, 20,182 placed | runs/cluster_route_1.rst, runs/cluster_place_9.rst |
+| Core clock at SS, 5% OCV | 900 MHz (1.111 ns) | tile setup +5.3 ps (signed off); cluster setup met at every corner; flat across both levels +19.6 ps (routed, extracted) | runs/tile_eco_3.rst (runs/signoff.csv), runs/cluster_signoff_2.rst |
+| Hold at FF | met | tile +6.2 ps at the worst corner (signed off); cluster -17.9 ps on 26 tile-to-link paths (TNS -178.9 ps); flat -29.3 ps | runs/tile_eco_3.rst, runs/cluster_signoff_2.rst |
+| Fabric clock | 533 MHz (1.876 ns) | met at every corner (routed) | runs/cluster_signoff_2.rst |
+| Clock offset between the levels | top registers within 10 ps of the tiles' port registers | +38.9 ps at SS (over), +5.0 ps at FF (flat, routed) | runs/cluster_signoff_2.rst |
+| Tile cells | about 26,000 (first estimate) | 28,665 routed (as counted by the SLVT check, macros aside), 20,690 at synthesis | runs/tile_eco_3.rst |
+| Cluster own cells | about 12,000 (first estimate) | 31,261 routed, 19,352 placed | runs/cluster_route_2.rst, runs/cluster_place_10.rst |
 | Tile utilization | 54% at the floorplan | 54.1% | specification, section 5.3 |
 | Tile outline | about 2:3 portrait | die 123.424 x 182.976 um, core 119.07 x 178.47 um (1.499), fixed | specification, section 5.3 |
 | Cluster outline | about 4:1, channels of at most 10 um | die 805.552 x 211.410 um (3.81:1), 9.2 um channels, 23.2 um south strip, fixed | `make own-outline` |
-| SLVT share | at most 25% of cells | tile 8.2%, cluster 5.2% (routed) | `make own-vt-share` |
+| SLVT share | at most 25% of cells | tile 7.5%, cluster 4.4% (routed) | `make own-vt-share` |
 | Sustained access rate | at least 198 per 100 cycles | 200 (tile and cluster benches) | `make bench` |
-| Insertion delay, skew | at most 590 ps, 100 ps | flat over every clk_core sink, macros included: 623.9 ps and 142.7 ps at SS, 447.8 ps and 106.6 ps at FF (the SRAM clocks lead by design) | `make own-clock-tree`, runs/cluster_signoff_1.rst |
-| Static IR drop | 2% per rail (0.6% tile, 1.4% top) | tile VDD 0.47%, VSS 0.47%; cluster VDD 1.61%, VSS 1.72% at the tiles (over) | runs/tile_route_5.rst, runs/cluster_signoff_1.rst |
-| Power | none | tile 51.7 mW at TT on the workload (42.7 mW of it in the SRAMs); cluster 316.9 mW (310.3 mW of it in the six tiles, each at its own 51.7 mW) | runs/tile_route_5.rst, runs/cluster_signoff_1.rst |
-| DRC, LVS | clean | tile DRC clean (258 rules), LVS clean; cluster DRC clean on the 357 of 1,782 windows that the command sampled, LVS clean; no router marker at either level | runs/tile_route_5.rst, runs/cluster_signoff_1.rst |
-| Revision B budgets | execution 720 ps, fabric 940 ps | flat, both routed levels: setup -10.1 ps at SS (the router path above, not a port), +160.8 ps at FF | `make own-revision-b`, runs/cluster_signoff_1.rst |
+| Insertion delay, skew | at most 590 ps, 100 ps | flat over every clk_core sink, macros included: 572.9 ps and 146.6 ps at SS, 419.7 ps and 112.4 ps at FF (the SRAM clocks lead by design) | `make own-clock-tree`, runs/cluster_signoff_2.rst |
+| Static IR drop | 2% per rail (0.6% tile, 1.4% top) | tile VDD 0.50%, VSS 0.58%; cluster VDD 0.94%, VSS 0.89% | runs/tile_eco_3.rst, runs/cluster_signoff_2.rst |
+| Power | none | tile 51.9 mW at TT on the workload; cluster 318.1 mW (each tile counted at its own 51.9 mW) | runs/tile_eco_3.rst, runs/cluster_signoff_2.rst |
+| DRC, LVS | clean | tile DRC clean on the 50 of 247 windows that the command sampled, LVS clean; cluster DRC clean on the 357 of 1,782 windows that the command sampled, LVS clean; no router marker at either level | runs/tile_eco_3.rst, runs/cluster_signoff_2.rst |
+| Revision B budgets | execution 720 ps, fabric 940 ps | flat, both routed levels: setup -20.0 ps at SS on the tiles' store-data inputs, +165.8 ps at FF | `make own-revision-b`, runs/cluster_signoff_2.rst |
 
 ## Use
 
@@ -66,7 +68,7 @@ fails when a tool is missing.
 | `make tile-place` | the tile from RTL through repaired placement |
 | `make cluster-abstract cluster-place` | tile views from the placed tile, then the cluster through placement |
 | `make tile-cts tile-grt tile-route tile-final` | the tile's clock tree, global route, detailed route and GDS |
-| `make tile-eco` | the repair on the tile's routed database (`5_4_eco.odb`), not yet used by `tile-final` |
+| `make tile-eco` | the repair on the tile's routed database (`5_4_eco.odb`), which `tile-final` takes |
 | `make tile-views` | the tile's LEF, Liberty for each corner and clock latencies from its routed database |
 | `make cluster-cts cluster-grt cluster-route cluster-final` | the cluster's clock tree, global route, detailed route and GDS |
 | `make cluster-sources` | the bump feed points of the cluster's drop analysis (`signoff/sdm_cluster_sources.toml`) |
