@@ -367,7 +367,10 @@ The cluster is about 4:1. The six tiles stand in one row a few microns below
 the north edge, ``u_tile0`` at the east end next to the router, with channels of at most 10 um
 between the tiles and at both ends. The strip above the tiles holds the
 execution port buffers. The shared logic runs along the south strip, and the
-fabric logic sits at its east end. In the base revision the fabric pins are on
+fabric logic sits at its east end. Each configuration link stage stands in
+the band of 24 rows (6.48 um) under its own tile's south edge, where the
+tile's configuration pins are: its registers, clock gates and the logic that
+feeds only them are held there by a placement region. In the base revision the fabric pins are on
 the east edge next to it, and in revision B on the south edge near the east
 end. ``clk_core`` enters at the centre of the south edge, and ``clk_fab`` and
 ``rst_fab_n`` on the south edge near the east end, so revision B moves no

@@ -27,6 +27,12 @@ export CLOCK_DELAY_BUFFER     = BUFx2_ASAP7_75t_SL
 export CLOCK_DELAY_MENU       = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL \
                                 BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
                                 BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+# The trunk's wires as extracted on route 2 (median of its 11 nets, 90% on
+# M4): 20.0 ohm/um and 0.102 fF/um. The balance aims 4 ps below the tiles'
+# port registers, because the M5 estimate reads the top's own tree 2 to 5 ps
+# earlier than extraction did.
+export CLOCK_TRUNK_RC         = 2.00E-02 1.02E-01
+export CLOCK_BALANCE_TARGET   = -4
 export CLOCK_LEAF_EARLY       = 20
 export CLOCK_LEAF_LATE        = 20
 export TILE_LATENCY_FILES     = $(TILE_VIEWS)/sdm_tile_latency_slow.tcl $(TILE_VIEWS)/sdm_tile_latency_fast.tcl
@@ -47,6 +53,18 @@ export SDM_GRT_SETUP_MARGIN   = 15
 # route keeps 20% of the limit in hand.
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 10
+# Repair on the routed database (flow/common/eco.tcl). On route 2 flat
+# timing read the tile-to-link paths 11 ps worse at FF than sign-off did
+# with the tile's timing views, so hold is repaired to 15 ps there. The
+# clock slew limit is 60 ps at TT, which sign-off alone checks. A slew set
+# by a long wire hardly changes with the corner (100.6 ps at SS and 96.8 ps
+# at TT on route 2), so clock pins over 55 ps at SS get a larger driver or
+# a repeater.
+export SDM_ECO_SDC            = $(CLUSTER_SDC)
+export SDM_ECO_HOLD_MARGIN    = 15
+export SDM_ECO_REPAIR_DESIGN  = 1
+export SDM_ECO_CLOCK_SLEW     = 55
+export SDM_ECO_FULL_REROUTE   = 1
 export POST_CTS_TCL           = $(CLUSTER_FLOW)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL   = $(CLUSTER_FLOW)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose

@@ -71,20 +71,34 @@ proc ::output_arrivals {iterms} {
   return [dict map {corner sum} $sums { expr {$sum / [llength $iterms]} }]
 }
 
-# Top registers' mean less the tiles' port registers' mean (ps), by corner.
-# The chain moves every top register alike, so during the search the top's
-# mean is taken as the arrival at the branch root's output plus the tree
-# below it, measured once.
-proc ::branch_offsets {clock {below {}}} {
+# Trunk wires
+# The trunk runs on M4 in the sparse south strip. Extracted on route 2, its
+# nets had the M5 resistance of the clock estimate but only 0.102 fF/um
+# against 0.172, and the estimate put the tile pins 32 ps (SS) and 24 ps (FF)
+# late. The trunk and the top's delay leg, which is built like it, are
+# therefore estimated with CLOCK_TRUNK_RC, and the top's own tree with M5.
+proc ::with_trunk_rc {body} {
+  lassign $::env(CLOCK_TRUNK_RC) resistance capacitance
+  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
   estimate_parasitics -placement
-  if {[dict size $below]} {
-    set root [output_arrivals $::branch_pins]
-    set top [dict map {corner time} $root { expr {$time + [dict get $below $corner]} }]
-  } else {
-    set top [top_register_means $clock]
-  }
-  set tiles [tile_port_means]
-  return [dict map {corner time} $tiles { expr {([dict get $top $corner] - $time) * 1e12} }]
+  set result [uplevel 1 $body]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  return $result
+}
+
+# Top registers' mean less the tiles' port registers' mean (ps), by corner,
+# less CLOCK_BALANCE_TARGET. The top's mean is the arrival at the branch
+# root's output on the trunk wires, plus the tree below it on M5 wires.
+proc ::branch_offsets {clock} {
+  estimate_parasitics -placement
+  set top  [top_register_means $clock]
+  set root [output_arrivals $::branch_pins]
+  lassign [with_trunk_rc { list [tile_port_means] [output_arrivals $::branch_pins] }] tiles root_trunk
+  set target [expr {$::env(CLOCK_BALANCE_TARGET) * 1e-12}]
+  return [dict map {corner time} $tiles {
+    expr {([dict get $root_trunk $corner] + [dict get $top $corner] - [dict get $root $corner] - $time - $target) * 1e12}
+  }]
 }
 
 # ----------------------------------------------------------------------------
@@ -257,7 +271,7 @@ puts "clock_balance: [dict size $moved] late leaves or gates moved to earlier ta
 # coarsely. Each leaf net whose registers arrive on average more than
 # CLOCK_LEAF_EARLY ps ahead of the top's mean at the slow corner gets a
 # delay buffer in front of its driver, which lifts the early side of the
-# spread. Three rounds at most, and the chain below makes up the rest.
+# spread. Three rounds at most, and the leg below makes up the rest.
 set block             [ord::get_db_block]
 set delayed           0
 set delayed_registers 0
@@ -308,8 +322,7 @@ puts "clock_balance: $delayed leaf delay buffers for $delayed_registers register
 # ----------------------------------------------------------------------------
 # The top's own tree hangs on the pin net beside the trunk root, through the
 # builder's root and delay buffers, some of them 100 um away. A branch root
-# buffer at the pin takes them over, and the delay chain then grows between
-# the pin and that buffer, where every stage sees the same load.
+# buffer at the pin takes them over, and the delay leg below then feeds it.
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set port       [$block findBTerm clk_core]
@@ -341,103 +354,136 @@ proc ::delay_stage {index master_name input branch_pins x y} {
   return $output
 }
 
-estimate_parasitics -placement
-set top     [top_register_means clk_core]
-set root    [output_arrivals $::branch_pins]
-set below   [dict map {corner time} $top { expr {$time - [dict get $root $corner]} }]
-set offsets [branch_offsets clk_core $below]
-set tiles   [tile_port_means]
-puts [format "clock_balance: tiles' port registers %.1f ps (slow) and %.1f ps (fast), top registers %.1f ps and %.1f ps" \
-  [expr {[dict get $tiles slow] * 1e12}] [expr {[dict get $tiles fast] * 1e12}] \
-  [expr {[dict get $top slow] * 1e12}] [expr {[dict get $top fast] * 1e12}]]
-puts [format "clock_balance: before the chain, top registers %+.1f ps (slow) and %+.1f ps (fast) from the tiles' port registers" \
+set offsets [branch_offsets clk_core]
+puts [format "clock_balance: before the leg, top registers %+.1f ps (slow) and %+.1f ps (fast) from the target" \
   [dict get $offsets slow] [dict get $offsets fast]]
 
 # ----------------------------------------------------------------------------
-# Delay chain
+# Delay leg
 # ----------------------------------------------------------------------------
-# One stage is measured, and the chain is grown to within half a stage of
-# the slow corner's target. The last stage then takes the cell of the menu
-# that brings the slow corner within 5 ps with the least offset at the fast
-# one, or else the slow corner nearest.
+# A chain of small buffers at the pin holds cell delay only, which shrinks
+# by a third from SS to FF, while the tile path holds the trunk's wire. On
+# route 2 no chain length met the offset at both corners (+38.9 ps and
+# +5.0 ps flat, 9 stages). The top's delay is therefore a leg built like
+# the trunk: a trunk buffer on the trunk root's net some way west along the
+# strip, whose wire returns to a trim stage at the pin ahead of the branch
+# root. The leg grows in 20 um steps until the slow corner reaches the
+# target, and then the last two lengths are tried with each cell of the
+# menu as the trim stage. The one with the smaller offset at the worse
+# corner is kept, if it beats having no leg.
 proc ::chain_cost {offsets} {
-  set slow [expr {abs([dict get $offsets slow])}]
-  set fast [expr {abs([dict get $offsets fast])}]
-  return [expr {$slow <= 5.0 ? $fast : 1000.0 + $slow}]
+  return [expr {max(abs([dict get $offsets slow]), abs([dict get $offsets fast]))}]
 }
 
-set delay_cell $::env(CLOCK_DELAY_BUFFER)
-set stages     0
-set end_net    $port_net
-set last       ""
-if {[dict get $offsets slow] < 0} {
-  set end_net [delay_stage $stages $delay_cell $end_net $::branch_pins $port_x $chain_y]
-  incr stages
-  set next [branch_offsets clk_core $below]
-  set step [expr {[dict get $next slow] - [dict get $offsets slow]}]
-  set offsets $next
-  if {$step <= 0} {
-    error "clock_balance: a $delay_cell stage delays the top registers by [format %.1f $step] ps"
+set trunk_root [$block findInst clkbuf_trunk_root]
+lassign [$trunk_root getLocation] root_x root_y
+set trunk_net ""
+foreach iterm [$trunk_root getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set trunk_net [$iterm getNet]
   }
-  set more [expr {int(-[dict get $offsets slow] / $step) - 1}]
-  while {[dict get $offsets slow] < -$step / 2} {
-    for {set i 0} {$i < max($more, 1)} {incr i} {
-      set end_net [delay_stage $stages $delay_cell $end_net $::branch_pins $port_x $chain_y]
-      incr stages
+}
+set leg_step [expr {20 * $dbu}]
+set leg_length 0
+set last ""
+set leg ""
+set offsets_before $offsets
+if {[dict get $offsets slow] < 0} {
+  set leg_net [clock_buffer top_leg $::env(CLOCK_TRUNK_BUFFER) $root_x $root_y $trunk_net]
+  set leg [$block findInst clkbuf_top_leg]
+  delay_stage 0 $::env(CLOCK_DELAY_BUFFER) $leg_net $::branch_pins $port_x $chain_y
+  set last [$block findInst clkbuf_top_delay_0]
+  set lengths {}
+  while {$leg_length < 400 * $dbu} {
+    incr leg_length $leg_step
+    $leg setLocation [expr {$root_x - $leg_length}] $root_y
+    set offsets [branch_offsets clk_core]
+    lappend lengths $leg_length
+    puts [format "clock_balance: leg %.0f um, top registers %+.1f ps (slow) and %+.1f ps (fast) from the target" \
+      [expr {double($leg_length) / $dbu}] [dict get $offsets slow] [dict get $offsets fast]]
+    if {[dict get $offsets slow] >= 0} {
+      break
     }
-    set more 1
-    set offsets [branch_offsets clk_core $below]
   }
 
-  set last [$block findInst clkbuf_top_delay_[expr {$stages - 1}]]
-  set best [list [chain_cost $offsets] [[$last getMaster] getName]]
-  foreach master_name $::env(CLOCK_DELAY_MENU) {
-    $last swapMaster [[ord::get_db] findMaster $master_name]
-    set trial [branch_offsets clk_core $below]
-    if {[chain_cost $trial] < [lindex $best 0]} {
-      set best [list [chain_cost $trial] $master_name]
+  set best [list 1e9 $leg_length [[$last getMaster] getName]]
+  foreach length [lrange $lengths end-1 end] {
+    $leg setLocation [expr {$root_x - $length}] $root_y
+    foreach master_name $::env(CLOCK_DELAY_MENU) {
+      $last swapMaster [[ord::get_db] findMaster $master_name]
+      set cost [chain_cost [branch_offsets clk_core]]
+      if {$cost < [lindex $best 0]} {
+        set best [list $cost $length $master_name]
+      }
     }
   }
-  $last swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  lassign $best cost leg_length master_name
+  if {$cost < [chain_cost $offsets_before]} {
+    $leg setLocation [expr {$root_x - $leg_length}] $root_y
+    $last swapMaster [[ord::get_db] findMaster $master_name]
+  } else {
+    foreach iterm $::branch_pins {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+    foreach inst [list $last $leg] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+    set last ""
+    set leg_length 0
+  }
 }
 set offsets [branch_offsets clk_core]
-puts [format "clock_balance: %d delay stages (last %s), top registers %+.1f ps (slow) and %+.1f ps (fast) from the tiles' port registers" \
-  $stages [expr {$stages ? [[$last getMaster] getName] : "none"}] [dict get $offsets slow] [dict get $offsets fast]]
+puts [format "clock_balance: leg of %.0f um (trim %s), top registers %+.1f ps (slow) and %+.1f ps (fast) from the target" \
+  [expr {double($leg_length) / $dbu}] [expr {$last ne "" ? [[$last getMaster] getName] : "none"}] \
+  [dict get $offsets slow] [dict get $offsets fast]]
 
 # ----------------------------------------------------------------------------
 # Trunk delay
 # ----------------------------------------------------------------------------
 # When the top's registers come later than the tiles' port registers even
-# without a chain (the routed tile's own latency is shorter than its tree's
-# estimate), stages grow in front of the trunk root instead, which delays
-# the six tiles alike. The last stage takes the best cell of the menu.
+# without a leg, stages grow in front of the trunk root instead, which
+# delays the six tiles alike. Each stage takes the best cell of the menu and
+# stays only if it brings the worse corner nearer the target.
 set trunk_pins [list [[$block findInst clkbuf_trunk_root] findITerm A]]
 set trunk_stages 0
 set trunk_end $port_net
 set trunk_y [expr {$port_y + 8 * $dbu}]
-while {[dict get $offsets slow] > 5.0 && $trunk_stages < 12} {
-  set output [clock_buffer trunk_delay_$trunk_stages $delay_cell $port_x $trunk_y $trunk_end]
+while {[dict get $offsets slow] > 0 && $trunk_stages < 12} {
+  set output [clock_buffer trunk_delay_$trunk_stages $::env(CLOCK_DELAY_BUFFER) $port_x $trunk_y $trunk_end]
   foreach iterm $trunk_pins {
     $iterm disconnect
     $iterm connect $output
   }
-  set trunk_end $output
-  incr trunk_stages
-  set offsets [branch_offsets clk_core]
-}
-if {$trunk_stages} {
-  set last [$block findInst clkbuf_trunk_delay_[expr {$trunk_stages - 1}]]
-  set best [list [chain_cost [dict map {corner time} $offsets {expr {-$time}}]] [[$last getMaster] getName]]
+  set stage [$block findInst clkbuf_trunk_delay_$trunk_stages]
+  set best [list 1e9 ""]
   foreach master_name $::env(CLOCK_DELAY_MENU) {
-    $last swapMaster [[ord::get_db] findMaster $master_name]
-    set trial [branch_offsets clk_core]
-    set cost [chain_cost [dict map {corner time} $trial {expr {-$time}}]]
+    $stage swapMaster [[ord::get_db] findMaster $master_name]
+    set cost [chain_cost [branch_offsets clk_core]]
     if {$cost < [lindex $best 0]} {
       set best [list $cost $master_name]
     }
   }
-  $last swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  if {[lindex $best 0] >= [chain_cost $offsets]} {
+    foreach iterm $trunk_pins {
+      $iterm disconnect
+      $iterm connect $trunk_end
+    }
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+    break
+  }
+  $stage swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  set trunk_end $output
+  incr trunk_stages
   set offsets [branch_offsets clk_core]
 }
-puts [format "clock_balance: %d trunk delay stages, top registers %+.1f ps (slow) and %+.1f ps (fast) from the tiles' port registers" \
+set offsets [branch_offsets clk_core]
+puts [format "clock_balance: %d trunk delay stages, top registers %+.1f ps (slow) and %+.1f ps (fast) from the target" \
   $trunk_stages [dict get $offsets slow] [dict get $offsets fast]]

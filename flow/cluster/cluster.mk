@@ -48,7 +48,7 @@ CLUSTER_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 CLUSTER_BACK = $(subst NUM_CORES=$(CLUSTER_THREADS),NUM_CORES=$(CLUSTER_BACK_THREADS),\
   $(subst $(CLUSTER_FLOW)/config.mk,$(CLUSTER_FLOW)/back_end.mk,$(CLUSTER_ORFS)))
 
-.PHONY: cluster-abstract cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt \
+.PHONY: cluster-abstract cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-eco \
   cluster-route cluster-final \
   cluster-report cluster-image cluster-sources cluster-clean FORCE
 
@@ -78,7 +78,7 @@ CLUSTER_VIEWS_INPUTS = $(CLUSTER_FLOW)/tile_blackbox.tcl $(CLUSTER_FLOW)/outline
 CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_FLOW)/outline.tcl $(CLUSTER_FLOW)/floorplan.tcl \
   $(CLUSTER_FLOW)/channels.tcl $(CLUSTER_FLOW)/pins.tcl $(CLUSTER_FLOW)/pdn.tcl $(CLUSTER_ROOT)/flow/common/scan_swap.tcl
 CLUSTER_PLACE_INPUTS = $(CLUSTER_FLOW)/scan_stitch.tcl $(CLUSTER_ROOT)/flow/common/scan_port_buffer.tcl \
-  $(CLUSTER_FLOW)/pre_global_place.tcl
+  $(CLUSTER_FLOW)/pre_global_place.tcl $(CLUSTER_FLOW)/link_regions.tcl
 CLUSTER_CTS_INPUTS = $(CLUSTER_FLOW)/back_end.mk $(CLUSTER_FLOW)/pre_cts.tcl $(CLUSTER_FLOW)/post_cts.tcl \
   $(CLUSTER_FLOW)/clock_trunk.tcl $(CLUSTER_FLOW)/clock_balance.tcl $(CLUSTER_ROOT)/flow/common/sram_clocks.tcl \
   $(CLUSTER_ROOT)/flow/common/clock_nets.tcl $(CLUSTER_ROOT)/flow/common/clock_report.tcl \
@@ -87,6 +87,9 @@ CLUSTER_CTS_INPUTS = $(CLUSTER_FLOW)/back_end.mk $(CLUSTER_FLOW)/pre_cts.tcl $(C
 CLUSTER_GRT_INPUTS = $(CLUSTER_FLOW)/back_end.mk $(CLUSTER_FLOW)/pre_global_route.tcl $(CLUSTER_ROOT)/flow/common/pre_global_route.tcl \
   $(CLUSTER_ROOT)/flow/common/hold_repair.tcl $(CLUSTER_ROOT)/flow/common/flow_constraints.tcl
 CLUSTER_ROUTE_INPUTS = $(CLUSTER_FLOW)/back_end.mk
+CLUSTER_ECO_INPUTS = $(CLUSTER_FLOW)/back_end.mk $(CLUSTER_FLOW)/sdm_cluster.sdc \
+  $(CLUSTER_ROOT)/flow/common/eco.tcl $(CLUSTER_ROOT)/flow/common/eco_rc.tcl \
+  $(CLUSTER_ROOT)/flow/common/flow_constraints.tcl
 
 $(CLUSTER_STAMPS)/%.stamp: FORCE
 	@$(CLUSTER_STAMP) $@ $(CLUSTER_$(shell echo $* | tr a-z A-Z)_INPUTS)
@@ -139,15 +142,27 @@ $(CLUSTER_STAMPS)/grt.done: $(CLUSTER_STAMPS)/cts.done $(CLUSTER_STAMPS)/grt.sta
 	  RUN_LOG_NAME_STEM=cluster_report_grt RUN_SCRIPT=$(CLUSTER_FLOW)/report_place.tcl
 	touch $@
 
-# Detailed route with fill cells, then density fill, the final report and the
-# GDS with the routed tile's layout merged in.
+# Detailed route with fill cells, the repair on the routed database
+# (5_4_eco.odb, which becomes 5_route.odb), then density fill, the final
+# report and the GDS with the routed tile's layout merged in.
 cluster-route: $(CLUSTER_STAMPS)/route.done
 $(CLUSTER_STAMPS)/route.done: $(CLUSTER_STAMPS)/grt.done $(CLUSTER_STAMPS)/route.stamp
-	$(CLUSTER_BACK) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(CLUSTER_BACK) do-5_2_route do-5_3_fillcell
+	touch $@
+
+# The repair's database is deleted first, so a run that stops before
+# writing it fails.
+cluster-eco: $(CLUSTER_STAMPS)/eco.done
+$(CLUSTER_STAMPS)/eco.done: $(CLUSTER_STAMPS)/route.done $(CLUSTER_STAMPS)/eco.stamp
+	rm -f $(CLUSTER_RESULTS)/5_4_eco.odb
+	$(CLUSTER_BACK) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(CLUSTER_RESULTS)/5_4_eco.odb
+	cp $(CLUSTER_RESULTS)/5_4_eco.odb $(CLUSTER_RESULTS)/5_route.odb
+	$(CLUSTER_BACK) do-5_route.sdc
 	touch $@
 
 cluster-final: $(CLUSTER_STAMPS)/final.done
-$(CLUSTER_STAMPS)/final.done: $(CLUSTER_STAMPS)/route.done $(TILE_GDS)
+$(CLUSTER_STAMPS)/final.done: $(CLUSTER_STAMPS)/eco.done $(TILE_GDS)
 	$(CLUSTER_BACK) do-finish do-gds
 	touch $@
 

@@ -71,6 +71,10 @@ export MAX_ROUTING_LAYER = M7
 # inflates only the cells in congested gcells.
 export PRE_GLOBAL_PLACE_TCL  = $(CLUSTER_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/scan_stitch.tcl
+# The link stages' regions (link_regions.tcl) break the placement improver:
+# it moved cells across rows and left 2,328 site misalignments and 17
+# overlaps (DPL-0033), so detailed placement runs without it.
+export ENABLE_DPO          = 0
 export PLACE_DENSITY       = 0.60
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1

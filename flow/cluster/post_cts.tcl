@@ -22,18 +22,21 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 detailed_placement
 estimate_parasitics -placement
 
+# Tile pins on the trunk's wires, the top's registers on M5 wires below the
+# branch root
 proc ::report_clock_balance {} {
-  dict for {tile corners} [tile_pin_arrivals] {
+  lassign [with_trunk_rc { list [tile_pin_arrivals] [tile_port_means] }] pins tiles
+  dict for {tile corners} $pins {
     puts [format "clock pin %-8s slow %6.1f ps  fast %6.1f ps" $tile \
       [expr {[dict get $corners slow] * 1e12}] [expr {[dict get $corners fast] * 1e12}]]
   }
-  set tiles [tile_port_means]
   puts [format "tile port registers, mean  slow %6.1f ps  fast %6.1f ps" \
     [expr {[dict get $tiles slow] * 1e12}] [expr {[dict get $tiles fast] * 1e12}]]
-  set top [report_clock_latency clk_core]
+  report_clock_latency clk_core
+  set offsets [branch_offsets clk_core]
   puts [format "top registers less tile port registers  slow %+.1f ps  fast %+.1f ps" \
-    [expr {([dict get $top slow] - [dict get $tiles slow]) * 1e12}] \
-    [expr {([dict get $top fast] - [dict get $tiles fast]) * 1e12}]]
+    [expr {[dict get $offsets slow] + $::env(CLOCK_BALANCE_TARGET)}] \
+    [expr {[dict get $offsets fast] + $::env(CLOCK_BALANCE_TARGET)}]]
   report_clock_latency clk_fab
 }
 report_clock_balance

@@ -13,3 +13,5 @@ foreach {layer adjustment} $::env(SDM_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 puts "pre_global_place: layer adjustments $::env(SDM_LAYER_ADJUSTMENTS)"
+
+source [file join [file dirname [info script]] link_regions.tcl]

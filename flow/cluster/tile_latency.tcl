@@ -33,6 +33,11 @@ read_db $tile_odb
 read_sdc [write_views_sdc $tile_sdc $output_dir/sdm_tile_latency_$view.sdc]
 set_propagated_clock [all_clocks]
 
+# The cluster's tap buffer gave the tile's clock pin 18.5 ps of slew at SS
+# and 12.2 ps at FF on route 2, which puts the port registers 2.8 ps and
+# 1.2 ps later than an ideal edge.
+set_input_transition [dict get {slow 18.5 fast 12.2} $view] [get_ports clk_core]
+
 # Clock wires on M5, as the tile's own flow estimates them. The platform's
 # clock default (51 ohm/um) reads the tile's port registers 34 ps later at
 # SS and 42 ps later at FF.
@@ -47,9 +52,10 @@ if {[info exists ::env(TILE_SPEF)] && $::env(TILE_SPEF) ne ""} {
 # ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
-# Registers that launch to a data output or capture from a data input,
-# found by walking the netlist through combinational cells. The clock, reset
-# and scan ports are left out, and so are the SRAMs.
+# Registers that launch to an execution output or capture from an execution
+# input, found by walking the netlist through combinational cells. The
+# cluster's port budgets are those of the execution ports, so the
+# configuration ports' registers are left out, and so are the SRAMs.
 proc ::port_registers {bterm direction} {
   set found {}
   set seen {}
@@ -86,7 +92,7 @@ proc ::port_registers {bterm direction} {
 
 set registers {}
 foreach bterm [[ord::get_db_block] getBTerms] {
-  if {![regexp {^(ex|cfg)_} [$bterm getName]]} {
+  if {![regexp {^ex_} [$bterm getName]]} {
     continue
   }
   set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]

@@ -36,7 +36,7 @@ proc own_level_source {level prefix flow corner} {
   # they are newer than the flow's final database. A sign-off folder left
   # from an earlier route was once read with the new route's SPEF.
   set signoff_netlist build/signoff/$level/layout/final.v
-  set signoff_spef build/signoff/$level/parasitics/$corner.spef
+  set signoff_spef build/signoff/$level/parasitics/[dict get {slow SS typical TT fast FF} $corner].spef
   set final_odb $results/6_final.odb
   if {[file readable $signoff_netlist] && [file readable $signoff_spef] && \
       (![file exists $final_odb] || ([file mtime $signoff_netlist] >= [file mtime $final_odb] && \

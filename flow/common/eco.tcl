@@ -1,0 +1,739 @@
+# ============================================================================
+# eco.tcl : timing, slew and port-buffer repair on a routed level
+# ============================================================================
+# Runs in the flow's environment (make run) on 5_3_fillcell.odb and writes
+# 5_4_eco.odb. Only the cells it adds or resizes move, and only the nets
+# that they touch or that are wired across them are routed again.
+#
+# Settings, from the make rule:
+#   SDM_ECO_SDC            the level's own SDC, read again on the routed tree
+#   SDM_ECO_HOLD_MARGIN    hold margin of the repair (ps)
+#   SDM_ECO_REPAIR_DESIGN  1: slew and capacitance repair with SLEW_MARGIN
+#                          and CAP_MARGIN before the timing repair
+#   SDM_ECO_CLOCK_SLEW     clock pins over this slew at the slow corner (ps)
+#                          get a larger driver; 0 leaves the tree alone
+#   SDM_ECO_FULL_REROUTE   1: every net is routed again on its guides, not
+#                          only the changed nets and their neighbours
+# The tile's repair stage (flow/tile/eco.tcl) is the first version of this
+# script and stays as it is until the tile is next rebuilt, so that its
+# signed-off database keeps its stamp.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set flow_dir [file dirname [file normalize [info script]]]
+
+set step_times {}
+proc timed {name body} {
+  set start [clock seconds]
+  uplevel 1 $body
+  set seconds [expr {[clock seconds] - $start}]
+  lappend ::step_times $name $seconds
+  puts [format "eco: %-22s %5d s" $name $seconds]
+}
+
+proc report_eco_timing {label} {
+  puts "eco: timing $label"
+  foreach scene {slow fast} {
+    foreach delay {max min} {
+      puts "eco: $label $scene $delay"
+      report_checks -scenes $scene -path_delay $delay -group_path_count 1 -format end
+      report_checks -scenes $scene -path_delay $delay -group_path_count 100 -slack_max 0 -format end
+    }
+  }
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
+
+proc is_buffer {master} {
+  return [regexp {^(BUF|HB)} [$master getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Routed database and parasitics
+# ----------------------------------------------------------------------------
+# The SDC written after the tree holds the port budgets measured on it.
+set ::clock_tree_built 1
+timed load {
+  load_design 5_3_fillcell.odb 4_cts.sdc
+}
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Extraction rewrites every net's wire in the database, ordered from its
+# driver, and the detailed router reads the rewritten wires as broken nets
+# and about 900,000 markers. The routed block is therefore extracted in a
+# run of its own, and this session extracts only after writing its result.
+set before_spef $::env(OBJECTS_DIR)/5_4_eco_before.spef
+timed extract_before {
+  set ::env(ECO_SPEF) $before_spef
+  exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) \
+    $flow_dir/eco_rc.tcl >@ stdout 2>@ stderr
+  read_spef $before_spef
+}
+
+# The port budgets count from the registers' mean arrival. Sign-off takes it
+# on the routed tree, while 4_cts.sdc holds the tree step's estimate (on the
+# tile's route 6 a different reference register, and 7.5 ps more setup miss
+# on ex_bundle_valid), so the level's SDC is read again on the extracted tree.
+foreach name {SDM_ECO_SDC SDM_ECO_HOLD_MARGIN SDM_ECO_REPAIR_DESIGN SDM_ECO_CLOCK_SLEW SDM_ECO_FULL_REROUTE} {
+  if {![info exists ::env($name)]} {
+    error "eco: $name is not set"
+  }
+}
+read_sdc $::env(SDM_ECO_SDC)
+source $flow_dir/flow_constraints.tcl
+set_propagated_clock [all_clocks]
+report_eco_timing before
+
+# Repair works on global-route estimates for the nets that it changes, while
+# every other net keeps its extracted parasitics. On the tile the estimates
+# alone read 10 to 13 ps better than extraction, which hid its last paths
+# from the flow's own repair.
+timed estimate {
+  estimate_parasitics -global_routing
+  read_spef $before_spef
+}
+
+# ----------------------------------------------------------------------------
+# Snapshot
+# ----------------------------------------------------------------------------
+# The resizer legalizes each buffer that it inserts on the placer's grid,
+# which exists only after a first placer run (without it, insert_buffer
+# stops with a floating-point exception). That run has every cell locked,
+# so it moves nothing.
+proc lock_placed {keep} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $keep $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+timed remove_fillers {
+  remove_fillers
+}
+set locked [lock_placed {}]
+timed placer_grid {
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set connections {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set connections [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# The scan stitch joins chain ends straight to the ports. Each port whose net
+# reaches a cell other than a buffer gets a buffer of its own, placed at the
+# cell that drives it.
+set port_buffer_cell [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
+set port_buffers 0
+timed port_buffers {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set unbuffered 0
+    foreach iterm [$net getITerms] {
+      if {![is_buffer [[$iterm getInst] getMaster]]} {
+        set unbuffered 1
+      }
+    }
+    if {!$unbuffered} {
+      continue
+    }
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set driver [$net getFirstOutput]
+      lassign [[$driver getInst] getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $port_buffer_cell -load_pins [sta::find_pin [$bterm getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name port_buffer_ -net_name port_buffer_net_
+    } else {
+      insert_buffer -buffer_cell $port_buffer_cell -net [sta::find_net [$net getName]] \
+        -buffer_name port_buffer_ -net_name port_buffer_net_
+    }
+    puts "eco: port buffer on [$bterm getName]"
+    incr port_buffers
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------------
+# The margins keep the repaired pins below the limits once the new wires are
+# extracted. The resizer warns that it repairs on estimates (EST-0027).
+set repeaters 0
+timed repair_design {
+  if {$::env(SDM_ECO_REPAIR_DESIGN)} {
+    set before_count [llength [$block getInsts]]
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+    set repeaters [expr {[llength [$block getInsts]] - $before_count}]
+    estimate_parasitics -global_routing
+    read_spef $before_spef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock drivers
+# ----------------------------------------------------------------------------
+# A clock pin whose slew at the slow corner passes SDM_ECO_CLOCK_SLEW gets
+# the next larger buffer or gate of its driver's family, or a repeater.
+set clock_upsized 0
+set clock_repeater_cell BUFx4_ASAP7_75t_SL
+proc compare_x {first second} {
+  set x0 [lindex [[[sta::sta_to_db_pin $first] getInst] getLocation] 0]
+  set x1 [lindex [[[sta::sta_to_db_pin $second] getInst] getLocation] 0]
+  return [expr {$x0 < $x1 ? -1 : ($x0 > $x1 ? 1 : 0)}]
+}
+proc next_size {master_name} {
+  if {![regexp {^(BUF|ICG)x(\d+)(f?)_(ASAP7_75t_\w+)$} $master_name -> family size suffix vt]} {
+    return ""
+  }
+  set sizes [dict get {BUF {2 3 4 5 6f 8 10 12f 16f 24} ICG {1 2 3 4 5}} $family]
+  set index [lsearch -exact $sizes $size$suffix]
+  foreach next [lrange $sizes [expr {$index + 1}] end] {
+    set name ${family}x${next}_$vt
+    if {[[ord::get_db] findMaster $name] ne "NULL"} {
+      return $name
+    }
+  }
+  return ""
+}
+timed clock_drivers {
+  set limit [expr {$::env(SDM_ECO_CLOCK_SLEW) * 1e-12}]
+  set drivers {}
+  if {$limit > 0} {
+    foreach pin [all_registers -clock_pins] {
+      set slew [sta::time_ui_sta [get_property $pin slew_max]]
+      if {$slew > $limit} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver_name [[$iterm getInst] getName]
+            set slow_pins [expr {[dict exists $drivers $driver_name] ? [lindex [dict get $drivers $driver_name] 1] : {}}]
+            dict set drivers $driver_name [list [$iterm getInst] [concat $slow_pins [list $pin]]]
+          }
+        }
+        puts [format "eco: clock slew %.1f ps at %s" [expr {$slew * 1e12}] [get_full_name $pin]]
+      }
+    }
+  }
+  dict for {name entry} $drivers {
+    lassign $entry inst pins
+    set larger [next_size [[$inst getMaster] getName]]
+    if {$larger ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      puts "eco: clock driver $name now $larger"
+      incr clock_upsized
+      continue
+    }
+    # A driver of the largest size has a long wire to the slow pins: on
+    # route 2 a BUFx24 leaf reached one register 113 um away (96.8 ps at
+    # TT). The slow pins within 20 um of each other share a repeater
+    # halfway between the driver and them.
+    lassign [$inst getLocation] x0 y0
+    set dbu [$block getDbUnitsPerMicron]
+    set groups {}
+    foreach pin [lsort -command [list compare_x] $pins] {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x1 y1
+      if {[llength $groups] && $x1 - [lindex $groups end 0] <= 20 * $dbu} {
+        lset groups end 1 [concat [lindex $groups end 1] [list $pin]]
+        lset groups end 2 [concat [lindex $groups end 2] [list $x1 $y1]]
+      } else {
+        lappend groups [list $x1 [list $pin] [list $x1 $y1]]
+      }
+    }
+    foreach group $groups {
+      lassign $group first group_pins points
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach {x y} $points {
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count [llength $group_pins]
+      insert_buffer -buffer_cell $clock_repeater_cell -load_pins $group_pins \
+        -location [list [expr {($x0 + $sum_x / $count) / 2.0 / $dbu}] [expr {($y0 + $sum_y / $count) / 2.0 / $dbu}]] \
+        -buffer_name eco_clkrep_ -net_name eco_clkrep_net_
+      [[sta::sta_to_db_pin [lindex $group_pins 0]] getNet] setSigType CLOCK
+      puts "eco: clock repeater halfway from $name to $count pins ([get_full_name [lindex $group_pins 0]])"
+      incr clock_upsized
+    }
+  }
+  if {$clock_upsized} {
+    estimate_parasitics -global_routing
+    read_spef $before_spef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Setup margin
+# ----------------------------------------------------------------------------
+# A margin of 5 ps (setup) and the hold margin cover the difference between
+# the estimates on the new nets and their extraction after routing. The
+# tile's first version also split long reset nets with a repeater halfway,
+# which made its path 7 ps slower after routing on route 6 (the two halves
+# took 38.4 and 31.2 ps where the whole net took 62.5 ps), so it is gone.
+set setup_margin 5
+
+# ----------------------------------------------------------------------------
+# Own clock buffer for late launches to outputs
+# ----------------------------------------------------------------------------
+# On route 6 the reset synchronizer's output flop, which gates the valid
+# outputs, was clocked 35 ps after the registers' mean arrival, behind a leaf
+# buffer that drives six flops, and ex_bundle_valid missed setup at SS by
+# 5.3 ps with no cell on its path worth resizing. No ungated tree net that
+# arrives earlier runs within 90 um of the flop. A register that launches a
+# failing output path from behind a leaf buffer therefore gets a buffer of
+# its own, fed from the leaf's input net beside the leaf (7 ps earlier on
+# route 6). Taking the net one level higher stopped the resizer with
+# EST-0104. Hold repair below then sees the earlier launch.
+set clock_buffer_cell BUFx4_ASAP7_75t_SL
+set own_clock_buffers 0
+timed own_clock_buffer {
+  set launches {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 20 -slack_max 0] {
+    if {![llength [get_ports -quiet [get_full_name [get_property $path endpoint]]]]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects [get_property $path startpoint]]]/CLK]
+    if {[llength $clock_pin]} {
+      dict set launches [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  dict for {name pin} $launches {
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set leaf [$other getInst]
+      }
+    }
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+      puts "eco: no leaf buffer in front of $name"
+      continue
+    }
+    # The resizer makes the buffer, so that its parasitics stay consistent,
+    # and its input then moves up to the leaf's input net.
+    lassign [$leaf getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $clock_buffer_cell -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_clkbuf_ -net_name eco_clknet_
+    set inst ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set inst [$other getInst]
+      }
+    }
+    set input [$inst findITerm A]
+    $input disconnect
+    $input connect [[$leaf findITerm A] getNet]
+    [$iterm getNet] setSigType CLOCK
+    puts "eco: $name clocked by [$inst getName] beside [$leaf getName]"
+    incr own_clock_buffers
+  }
+  estimate_parasitics -global_routing
+  read_spef $before_spef
+}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+timed repair_setup {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+}
+# The own clock buffers are edits outside the resizer, which leave its
+# parasitics marked invalid, and the hold repair then stops with EST-0104
+# unless they are estimated again.
+timed repair_hold {
+  estimate_parasitics -global_routing
+  read_spef $before_spef
+  repair_timing -hold -hold_margin $::env(SDM_ECO_HOLD_MARGIN) -max_passes 20 \
+    -max_buffer_percent 1 -verbose
+}
+
+# Endpoints that the resizer left below zero get a delay buffer at the pin.
+set hold_cell $::env(HOLD_BUF_CELL)
+set delay_buffers 0
+timed delay_buffers {
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set pins [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0] {
+      set pin [get_property $path endpoint]
+      dict set pins [get_full_name $pin] $pin
+    }
+    if {![dict size $pins]} {
+      break
+    }
+    dict for {name pin} $pins {
+      insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+        -buffer_name eco_delay_ -net_name eco_delay_net_
+      puts "eco: delay buffer at $name"
+      incr delay_buffers
+    }
+  }
+}
+report_eco_timing repaired
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+# Every cell that the repair did not add or resize is locked, so the placer
+# moves only the new and resized ones into the gaps left by the fillers.
+set changed {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    dict set changed $inst 1
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict set changed $inst 1
+    incr resized
+  }
+}
+puts "eco: $added cells added ($port_buffers port buffers, $repeaters by slew repair, $delay_buffers delay buffers), $resized resized ($clock_upsized clock drivers or repeaters)"
+
+set locked [lock_placed $changed]
+timed detailed_placement {
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+# A net is routed again when its pins changed or one of its cells was added,
+# resized or moved. Every net keeps its guides, so that the router can rip up
+# any of them.
+set dirty {}
+foreach inst [dict keys $changed] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set dirty $name $net
+  }
+}
+set changed_nets [dict size $dirty]
+
+# Wiring beside the changed cells
+# The router's first three passes never move a net that still has its wires,
+# and an old wire on M1 to M3 over a new cell can short that cell's pin access
+# for good (four such shorts stayed through every pass on route 5). Every net
+# with wiring on those layers within two sites of a changed cell is therefore
+# routed again too.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set reach_x [expr {2 * $site_width}]
+set reach_y 36
+set near_boxes {}
+foreach inst [dict keys $changed] {
+  set box [$inst getBBox]
+  lappend near_boxes [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+    [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+}
+
+proc boxes_hit {boxes x0 y0 x1 y1} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 <= $bx1 && $x1 >= $bx0 && $y0 <= $by1 && $y1 >= $by0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The wire is decoded point by point. One decoder serves every net, because
+# deleting a decoder from Tcl frees it twice.
+set ::wire_decoder [odb::dbWireDecoder]
+proc wire_crosses {wire boxes layers} {
+  set decoder $::wire_decoder
+  $decoder begin $wire
+  set layer ""
+  set previous {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      return 0
+    }
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                  $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set previous {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      if {$op == $odb::dbWireDecoder_POINT} {
+        set point [$decoder getPoint]
+      } else {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+      }
+      if {![llength $previous]} {
+        set previous $point
+      }
+      lassign $previous x0 y0
+      lassign $point x1 y1
+      if {$layer in $layers && [boxes_hit $boxes [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
+                                  [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]} {
+        return 1
+      }
+      set previous $point
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+      if {$op == $odb::dbWireDecoder_TECH_VIA} {
+        set via [$decoder getTechVia]
+      } else {
+        set via [$decoder getVia]
+      }
+      set bottom [[$via getBottomLayer] getName]
+      set top [[$via getTopLayer] getName]
+      set layer [expr {$layer eq $bottom ? $top : $bottom}]
+    }
+  }
+}
+
+# Only nets whose pins come within 2 um of a changed cell are decoded.
+proc net_box {net} {
+  set box {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set rect [$term getBBox]
+    if {![llength $box]} {
+      set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, [$rect xMin])}] [expr {min($y0, [$rect yMin])}] \
+                 [expr {max($x1, [$rect xMax])}] [expr {max($y1, [$rect yMax])}]]
+    }
+  }
+  return $box
+}
+
+# Nets with wiring on M1 to M3 inside the boxes, of those whose pins come
+# within 2 um of them
+proc nets_across {boxes skip} {
+  set block [ord::get_db_block]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $skip [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    set box [net_box $net]
+    if {$wire eq "NULL" || ![llength $box]} {
+      continue
+    }
+    lassign $box x0 y0 x1 y1
+    if {![boxes_hit $boxes [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+            [expr {$x1 + $margin}] [expr {$y1 + $margin}]]} {
+      continue
+    }
+    if {[wire_crosses $wire $boxes {M1 M2 M3}]} {
+      dict set found [$net getName] $net
+    }
+  }
+  return $found
+}
+
+# With SDM_ECO_FULL_REROUTE set, every signal and clock net is routed
+# again on its guides. On the cluster's route 2 the router's first pass
+# over 1,371 changed and neighbouring nets left 12,938 markers (against 223
+# on the tile), spread over M2 to M6.
+set neighbours 0
+timed neighbour_nets {
+  if {$::env(SDM_ECO_FULL_REROUTE)} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        dict set dirty [$net getName] $net
+        incr neighbours
+      }
+    }
+  } else {
+    set near_nets [nets_across $near_boxes $dirty]
+    set neighbours [dict size $near_nets]
+    set dirty [dict merge $dirty $near_nets]
+  }
+}
+
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $dirty] nets to route ($changed_nets changed, $neighbours [expr {$::env(SDM_ECO_FULL_REROUTE) ? {routed again in full} : {beside the changed cells}}])"
+
+timed global_route {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+}
+
+# Clock rules on kept wiring
+# The router applies a clock net's rule (double spacing) everywhere except
+# near its pins, where it tapers to the default rule, and it does not keep
+# that taper in the database. Read back, the tapered wiring beside the rails
+# gave 565 of the 570 markers of route 5. The rule is lifted from the clock
+# nets that keep their wires while the router runs, and restored after it.
+# A lifted net that the router rips up in a late pass is routed again to the
+# default rule only.
+set lifted {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && ![dict exists $dirty [$net getName]]} {
+    dict set lifted $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco: clock rule lifted from [dict size $lifted] routed nets"
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+file delete -force {*}[glob -nocomplain $drc_report*]
+# The router can stop with DRT-1231 on a pin that has lost every access
+# point, on a net that was not touched (the cluster's route 2: a scan enable
+# beside the new cells). The wires of that cell's nets and of the nets
+# across it are removed, and the router runs again, three times at most.
+set route_log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+proc pins_without_access {log_file} {
+  set pins {}
+  if {[file readable $log_file]} {
+    set handle [open $log_file]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        dict set pins $pin 1
+      }
+    }
+    close $handle
+  }
+  return [dict keys $pins]
+}
+
+set access_reroutes 0
+timed detailed_route {
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 {*}$route_args} message]} {
+      break
+    }
+    set pins [pins_without_access $route_log]
+    if {![string match *DRT-1231* $message] || $attempt >= 3 || ![llength $pins]} {
+      error "eco: detailed route stopped: $message"
+    }
+    set boxes {}
+    set freed {}
+    foreach pin $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no cell for pin $pin in the router's log"
+      }
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+        [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set freed [$net getName] $net
+        }
+      }
+    }
+    set freed [dict merge $freed [nets_across $boxes {}]]
+    dict for {name net} $freed {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    incr access_reroutes [dict size $freed]
+    puts "eco: router stopped on [llength $pins] pins without access, [dict size $freed] more nets to route"
+  }
+}
+dict for {net rule} $lifted {
+  $net setNonDefaultRule $rule
+}
+
+# ----------------------------------------------------------------------------
+# Fill, supplies and checks
+# ----------------------------------------------------------------------------
+timed filler_placement {
+  filler_placement $::env(FILL_CELLS)
+}
+check_placement
+global_connect
+
+# The router writes its report only when it finishes, so a missing report
+# fails the stage like a marker does.
+if {![file exists $drc_report]} {
+  error "eco: router report $drc_report missing"
+}
+set handle [open $drc_report]
+set markers [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+puts "eco: $markers router markers"
+
+if {$markers > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
+  error "eco: $markers router markers left"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+timed extract_after {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/5_4_eco_after.spef
+  read_spef $::env(OBJECTS_DIR)/5_4_eco_after.spef
+}
+report_eco_timing routed
+
+puts "eco: step times"
+foreach {name seconds} $step_times {
+  puts [format "eco:   %-22s %5d s" $name $seconds]
+}

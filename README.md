@@ -70,7 +70,7 @@ fails when a tool is missing.
 | `make tile-cts tile-grt tile-route tile-final` | the tile's clock tree, global route, detailed route and GDS |
 | `make tile-eco` | the repair on the tile's routed database (`5_4_eco.odb`), which `tile-final` takes |
 | `make tile-views` | the tile's LEF, Liberty for each corner and clock latencies from its routed database |
-| `make cluster-cts cluster-grt cluster-route cluster-final` | the cluster's clock tree, global route, detailed route and GDS |
+| `make cluster-cts cluster-grt cluster-route cluster-eco cluster-final` | the cluster's clock tree, global route, detailed route, repair on the routed database (`5_4_eco.odb`) and GDS |
 | `make cluster-sources` | the bump feed points of the cluster's drop analysis (`signoff/sdm_cluster_sources.toml`) |
 | `make images` | the pictures of the routed tile and cluster in `runs/`, from their GDS |
 | `make signoff` | every level from RTL to GDS, then `signoff run` on each level and the own checks; it lists what failed |
