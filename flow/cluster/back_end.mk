@@ -53,18 +53,6 @@ export SDM_GRT_SETUP_MARGIN   = 15
 # route keeps 20% of the limit in hand.
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 10
-# Repair on the routed database (flow/common/eco.tcl). On route 2 flat
-# timing read the tile-to-link paths 11 ps worse at FF than sign-off did
-# with the tile's timing views, so hold is repaired to 15 ps there. The
-# clock slew limit is 60 ps at TT, which sign-off alone checks. A slew set
-# by a long wire hardly changes with the corner (100.6 ps at SS and 96.8 ps
-# at TT on route 2), so clock pins over 55 ps at SS get a larger driver or
-# a repeater.
-export SDM_ECO_SDC            = $(CLUSTER_SDC)
-export SDM_ECO_HOLD_MARGIN    = 15
-export SDM_ECO_REPAIR_DESIGN  = 1
-export SDM_ECO_CLOCK_SLEW     = 55
-export SDM_ECO_FULL_REROUTE   = 1
 export POST_CTS_TCL           = $(CLUSTER_FLOW)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL   = $(CLUSTER_FLOW)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose

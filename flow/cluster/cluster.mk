@@ -47,6 +47,7 @@ CLUSTER_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 
 CLUSTER_BACK = $(subst NUM_CORES=$(CLUSTER_THREADS),NUM_CORES=$(CLUSTER_BACK_THREADS),\
   $(subst $(CLUSTER_FLOW)/config.mk,$(CLUSTER_FLOW)/back_end.mk,$(CLUSTER_ORFS)))
+CLUSTER_ECO  = $(subst $(CLUSTER_FLOW)/back_end.mk,$(CLUSTER_FLOW)/eco.mk,$(CLUSTER_BACK))
 
 .PHONY: cluster-abstract cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-eco \
   cluster-route cluster-final \
@@ -87,7 +88,7 @@ CLUSTER_CTS_INPUTS = $(CLUSTER_FLOW)/back_end.mk $(CLUSTER_FLOW)/pre_cts.tcl $(C
 CLUSTER_GRT_INPUTS = $(CLUSTER_FLOW)/back_end.mk $(CLUSTER_FLOW)/pre_global_route.tcl $(CLUSTER_ROOT)/flow/common/pre_global_route.tcl \
   $(CLUSTER_ROOT)/flow/common/hold_repair.tcl $(CLUSTER_ROOT)/flow/common/flow_constraints.tcl
 CLUSTER_ROUTE_INPUTS = $(CLUSTER_FLOW)/back_end.mk
-CLUSTER_ECO_INPUTS = $(CLUSTER_FLOW)/back_end.mk $(CLUSTER_FLOW)/sdm_cluster.sdc \
+CLUSTER_ECO_INPUTS = $(CLUSTER_FLOW)/back_end.mk $(CLUSTER_FLOW)/eco.mk $(CLUSTER_FLOW)/sdm_cluster.sdc \
   $(CLUSTER_ROOT)/flow/common/eco.tcl $(CLUSTER_ROOT)/flow/common/eco_rc.tcl \
   $(CLUSTER_ROOT)/flow/common/flow_constraints.tcl
 
@@ -155,7 +156,7 @@ $(CLUSTER_STAMPS)/route.done: $(CLUSTER_STAMPS)/grt.done $(CLUSTER_STAMPS)/route
 cluster-eco: $(CLUSTER_STAMPS)/eco.done
 $(CLUSTER_STAMPS)/eco.done: $(CLUSTER_STAMPS)/route.done $(CLUSTER_STAMPS)/eco.stamp
 	rm -f $(CLUSTER_RESULTS)/5_4_eco.odb
-	$(CLUSTER_BACK) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(CLUSTER_ECO) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(CLUSTER_RESULTS)/5_4_eco.odb
 	cp $(CLUSTER_RESULTS)/5_4_eco.odb $(CLUSTER_RESULTS)/5_route.odb
 	$(CLUSTER_BACK) do-5_route.sdc

@@ -1,0 +1,20 @@
+# ============================================================================
+# eco.mk : sdm_cluster settings of the repair on the routed database
+# ============================================================================
+# The repair stage reads this file as its design configuration, so a change
+# here reruns only the repair and the stages after it.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))back_end.mk
+
+# Repair on the routed database (flow/common/eco.tcl). On route 2 flat
+# timing read the tile-to-link paths 11 ps worse at FF than sign-off did
+# with the tile's timing views, so hold is repaired to 15 ps there. The
+# clock slew limit is 60 ps at TT, which sign-off alone checks. A slew set
+# by a long wire hardly changes with the corner (100.6 ps at SS and 96.8 ps
+# at TT on route 2), so clock pins over 55 ps at SS get a larger driver or
+# a repeater.
+export SDM_ECO_SDC            = $(CLUSTER_SDC)
+export SDM_ECO_HOLD_MARGIN    = 15
+export SDM_ECO_REPAIR_DESIGN  = 1
+export SDM_ECO_CLOCK_SLEW     = 55
+export SDM_ECO_FULL_REROUTE   = 1
