@@ -74,11 +74,12 @@ been made, so those rows stay open.
        most 840 ps.
      - sign-off timing of both levels at the revision B budgets, flat timing
        across the hierarchy
-     - open: on route 2 of the cluster the top's registers stand 38.9 ps
-       after the tiles' port registers at SS and 5.0 ps after them at FF
-       (flat, ``cluster_signoff_2``), where the tree step read +4.5 ps and
-       -26.9 ps; the revision B run misses setup by 20.0 ps at SS on the
-       tiles' store-data inputs
+     - open: on route 4 of the cluster the top's registers stand 6.1 ps
+       before the tiles' port registers at SS and 16.3 ps before them at FF
+       (flat, ``cluster_signoff_3``; route 2 read +38.9 ps and +5.0 ps); the
+       tree step now measures the trunk with its extracted wire figures and
+       read +1.9 ps and -9.4 ps; the revision B run misses setup by 17.3 ps
+       at SS on the tiles' store-data inputs
    * - DR-5
      - An eight-entry fabric-to-core FIFO holds write pointer 6 and read
        pointer 4. ``rst_fab_n`` alone cleared the write pointer, so the core
@@ -185,8 +186,8 @@ been made, so those rows stay open.
        across the hierarchy
      - budget in the SDC; the routed and repaired tile signs off (setup
        +5.3 ps at SS, ``tile_eco_3``); flat revision B timing of both routed
-       levels misses by 20.0 ps at SS on the tiles' store-data inputs
-       (``cluster_signoff_2``)
+       levels misses by 17.3 ps at SS on the tiles' store-data inputs
+       (``cluster_signoff_3``)
    * - SR-6
      - The wait limit counted per DMA packet, so a 256-beat data write of 512
        packets could hold the port for 512 x 1,024 core cycles (about

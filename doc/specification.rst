@@ -470,8 +470,8 @@ top. The M8 and M9 straps are 1.92 um wide every 6 um, within the 2 um
 width and 1 um spacing of wide straps on those layers. The top's drop sits
 mostly in these three layers: with them taken as ideal, the drop of route 1
 at the tiles fell from 1.61% to 0.57% (runs/cluster_place_10.rst). With the
-wider straps, route 2 drops 0.94% (VDD) and 0.89% (VSS)
-(runs/cluster_signoff_2.rst).
+wider straps, route 4 drops 0.94% (VDD) and 0.89% (VSS)
+(runs/cluster_signoff_3.rst).
 
 The top's supplies are fed at the flip-chip bumps, modelled as source points
 on M9 under each bump pad. The drops of the two levels add, so the 2% static

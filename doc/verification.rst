@@ -108,7 +108,7 @@ On the routed tile and the routed cluster, ``signoff run`` passed its
 gate-level simulation (the bench on the synthesized and the final netlist,
 from random starts and from all ones), equivalence with the synthesized
 netlist, equivalence with the RTL, LVS and the crossing check
-(``runs/tile_eco_3.rst``, ``runs/cluster_signoff_2.rst``). The own scan
+(``runs/tile_eco_3.rst``, ``runs/cluster_signoff_3.rst``). The own scan
 shift simulation flushed a pattern through the tile's 8 chains and the
 cluster's 54 chains (tiles as black boxes of one flop a chain) on the final
 netlists of both levels of those runs.

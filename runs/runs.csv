@@ -48,3 +48,9 @@ sdm_tile eco 3 (run 7: own clock buffer; sign-off PASS),5.3,0.0,6.2,,0,3954.5
 sdm_cluster grt 3 (route 2; hold margin 20 at global route; rounds),28.9,0.0,11.1,0,,4169.0
 sdm_cluster route 2 (7 passes in 35.5 min; GDS with the repaired tile),,,,0,0,
 sdm_cluster signoff 2 (route 2; slack, electrical, clocks open),45.2,0.0,-17.9,,0,4169.0
+sdm_cluster place 11 (link stages under their tiles; no placement improver),97.4,0.0,13.9,0,,3038.9
+sdm_cluster route 3 (placement 11 and tree 6; extracted; superseded before repair),36.4,0.0,-19.4,0,0,
+sdm_cluster grt 4 (tree 7: trunk RC in the balance; no delay at the pin),33.2,0.0,3.8,0,,4169.5
+sdm_cluster route 4 (tree 7; 10 passes; before repair; extracted),50.2,0.0,-8.7,0,0,
+sdm_cluster eco 4 (route 4: slew repair, clock drivers and repeaters, hold to 15 ps, full reroute),52.7,0.0,-12.7,,0,
+sdm_cluster signoff 3 (route 4 with repair; hold 2 ends and clock slew 5 pins open),48.6,0.0,-11.4,,0,4217.5

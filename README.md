@@ -18,15 +18,16 @@ The RTL is frozen, and both outlines are fixed (specification, section 5.3).
 Both levels are routed to GDS with no router marker and have been through a
 whole `signoff run`. The tile **signs off**: `signoff run` passes all 27 of
 its checks on route 6 with its repair stage (`make tile-final`, record in
-`runs/tile_eco_3.rst`). The cluster passes its static drop (0.94% and 0.89%
-against 1.4%), setup at every corner, its port buffers, DRC, LVS and the
-levels check, and fails hold by
-up to 17.9 ps at FF on 26 paths from a tile's response outputs into its link
-stage, the slew limit on 5 pins, and the clock slew limit on one clock pin;
-the list is in `signoff/pending`. Flat across both levels, the insertion
-delay now meets 590 ps, while the skew (146.6 ps at SS, with the SRAM clocks
-leading by design), hold and the clock offset between the levels at SS do
-not. The design is **not signed off**.
+`runs/tile_eco_3.rst`). The cluster (route 4, with its link stages placed
+under their tiles and a repair stage on its routed database) passes setup
+at every corner, the slew limit, its static drop, DRC, LVS and the levels
+check, and fails hold by up to 11.4 ps at FF on 2 paths and the clock slew
+limit on 5 clock pins, all behind two wire buffers of its tree that drive
+registers 100 to 150 um away; the list is in `signoff/pending`. Flat across
+both levels, insertion delay, setup, hold at SS and the clock offset between
+the levels at SS now meet their limits, while the skew (132.5 ps at SS, with
+the SRAM clocks leading by design), hold at FF and the offset at FF
+(-16.3 ps) do not. The design is **not signed off**.
 
 ## Targets and results
 
@@ -35,22 +36,22 @@ measured figures and names the run that gave each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 900 MHz (1.111 ns) | tile setup +5.3 ps (signed off); cluster setup met at every corner; flat across both levels +19.6 ps (routed, extracted) | runs/tile_eco_3.rst (runs/signoff.csv), runs/cluster_signoff_2.rst |
-| Hold at FF | met | tile +6.2 ps at the worst corner (signed off); cluster -17.9 ps on 26 tile-to-link paths (TNS -178.9 ps); flat -29.3 ps | runs/tile_eco_3.rst, runs/cluster_signoff_2.rst |
-| Fabric clock | 533 MHz (1.876 ns) | met at every corner (routed) | runs/cluster_signoff_2.rst |
-| Clock offset between the levels | top registers within 10 ps of the tiles' port registers | +38.9 ps at SS (over), +5.0 ps at FF (flat, routed) | runs/cluster_signoff_2.rst |
+| Core clock at SS, 5% OCV | 900 MHz (1.111 ns) | tile setup +5.3 ps (signed off); cluster setup met at every corner; flat across both levels +18.7 ps (routed, extracted) | runs/tile_eco_3.rst (runs/signoff.csv), runs/cluster_signoff_3.rst |
+| Hold at FF | met | tile +6.2 ps at the worst corner (signed off); cluster -11.4 ps on 2 paths (TNS -20.2 ps), the same flat | runs/tile_eco_3.rst, runs/cluster_signoff_3.rst |
+| Fabric clock | 533 MHz (1.876 ns) | met at every corner (routed) | runs/cluster_signoff_3.rst |
+| Clock offset between the levels | top registers within 10 ps of the tiles' port registers | -6.1 ps at SS, -16.3 ps at FF (over; flat, routed) | runs/cluster_signoff_3.rst |
 | Tile cells | about 26,000 (first estimate) | 28,665 routed (as counted by the SLVT check, macros aside), 20,690 at synthesis | runs/tile_eco_3.rst |
-| Cluster own cells | about 12,000 (first estimate) | 31,261 routed, 19,352 placed | runs/cluster_route_2.rst, runs/cluster_place_10.rst |
+| Cluster own cells | about 12,000 (first estimate) | 31,528 routed (as counted by the SLVT check, tiles aside), 19,858 placed | runs/cluster_signoff_3.rst, runs/cluster_place_11.rst |
 | Tile utilization | 54% at the floorplan | 54.1% | specification, section 5.3 |
 | Tile outline | about 2:3 portrait | die 123.424 x 182.976 um, core 119.07 x 178.47 um (1.499), fixed | specification, section 5.3 |
 | Cluster outline | about 4:1, channels of at most 10 um | die 805.552 x 211.410 um (3.81:1), 9.2 um channels, 23.2 um south strip, fixed | `make own-outline` |
-| SLVT share | at most 25% of cells | tile 7.5%, cluster 4.4% (routed) | `make own-vt-share` |
+| SLVT share | at most 25% of cells | tile 7.5%, cluster 4.5% (routed) | `make own-vt-share` |
 | Sustained access rate | at least 198 per 100 cycles | 200 (tile and cluster benches) | `make bench` |
-| Insertion delay, skew | at most 590 ps, 100 ps | flat over every clk_core sink, macros included: 572.9 ps and 146.6 ps at SS, 419.7 ps and 112.4 ps at FF (the SRAM clocks lead by design) | `make own-clock-tree`, runs/cluster_signoff_2.rst |
-| Static IR drop | 2% per rail (0.6% tile, 1.4% top) | tile VDD 0.50%, VSS 0.58%; cluster VDD 0.94%, VSS 0.89% | runs/tile_eco_3.rst, runs/cluster_signoff_2.rst |
-| Power | none | tile 51.9 mW at TT on the workload; cluster 318.1 mW (each tile counted at its own 51.9 mW) | runs/tile_eco_3.rst, runs/cluster_signoff_2.rst |
-| DRC, LVS | clean | tile DRC clean on the 50 of 247 windows that the command sampled, LVS clean; cluster DRC clean on the 357 of 1,782 windows that the command sampled, LVS clean; no router marker at either level | runs/tile_eco_3.rst, runs/cluster_signoff_2.rst |
-| Revision B budgets | execution 720 ps, fabric 940 ps | flat, both routed levels: setup -20.0 ps at SS on the tiles' store-data inputs, +165.8 ps at FF | `make own-revision-b`, runs/cluster_signoff_2.rst |
+| Insertion delay, skew | at most 590 ps, 100 ps | flat over every clk_core sink, macros included: 562.7 ps and 132.5 ps at SS, 410.8 ps and 103.3 ps at FF (the SRAM clocks lead by design) | `make own-clock-tree`, runs/cluster_signoff_3.rst |
+| Static IR drop | 2% per rail (0.6% tile, 1.4% top) | tile VDD 0.50%, VSS 0.58%; cluster VDD 0.94%, VSS 0.89% | runs/tile_eco_3.rst, runs/cluster_signoff_3.rst |
+| Power | none | tile 51.9 mW at TT on the workload; cluster 318.5 mW (each tile counted at its own 51.9 mW) | runs/tile_eco_3.rst, runs/cluster_signoff_3.rst |
+| DRC, LVS | clean | tile DRC clean on the 50 of 247 windows that the command sampled, LVS clean; cluster DRC clean on the 357 of 1,782 windows that the command sampled, LVS clean; no router marker at either level | runs/tile_eco_3.rst, runs/cluster_signoff_3.rst |
+| Revision B budgets | execution 720 ps, fabric 940 ps | flat, both routed levels: setup -17.3 ps at SS on the tiles' store-data inputs, +164.9 ps at FF | `make own-revision-b`, runs/cluster_signoff_3.rst |
 
 ## Use
 
