@@ -11,10 +11,14 @@ include $(dir $(lastword $(MAKEFILE_LIST)))back_end.mk
 # with the tile's timing views, so hold is repaired to 15 ps there. The
 # clock slew limit is 60 ps at TT, which sign-off alone checks. A slew set
 # by a long wire hardly changes with the corner (100.6 ps at SS and 96.8 ps
-# at TT on route 2), so clock pins over 55 ps at SS get a larger driver or
-# a repeater.
+# at TT on route 2), so clock pins over 55 ps at SS get a larger driver or,
+# when far from it, repeaters. A BUFx24 reaching a pin 113 um away gave
+# 96.8 ps at TT on route 2; as the slew of a wire grows with the square of
+# its length, 60 um would give about 27 ps, which leaves room for the
+# weaker BUFx4 repeater.
 export SDM_ECO_SDC            = $(CLUSTER_SDC)
 export SDM_ECO_HOLD_MARGIN    = 15
 export SDM_ECO_REPAIR_DESIGN  = 1
 export SDM_ECO_CLOCK_SLEW     = 55
+export SDM_ECO_CLOCK_SEGMENT  = 60
 export SDM_ECO_FULL_REROUTE   = 1

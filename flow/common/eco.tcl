@@ -11,7 +11,9 @@
 #   SDM_ECO_REPAIR_DESIGN  1: slew and capacitance repair with SLEW_MARGIN
 #                          and CAP_MARGIN before the timing repair
 #   SDM_ECO_CLOCK_SLEW     clock pins over this slew at the slow corner (ps)
-#                          get a larger driver; 0 leaves the tree alone
+#                          get a larger driver or repeaters; 0 leaves the
+#                          tree alone
+#   SDM_ECO_CLOCK_SEGMENT  longest clock wire between repeaters (um)
 #   SDM_ECO_FULL_REROUTE   1: every net is routed again on its guides, not
 #                          only the changed nets and their neighbours
 # The tile's repair stage (flow/tile/eco.tcl) is the first version of this
@@ -77,7 +79,8 @@ timed extract_before {
 # on the routed tree, while 4_cts.sdc holds the tree step's estimate (on the
 # tile's route 6 a different reference register, and 7.5 ps more setup miss
 # on ex_bundle_valid), so the level's SDC is read again on the extracted tree.
-foreach name {SDM_ECO_SDC SDM_ECO_HOLD_MARGIN SDM_ECO_REPAIR_DESIGN SDM_ECO_CLOCK_SLEW SDM_ECO_FULL_REROUTE} {
+foreach name {SDM_ECO_SDC SDM_ECO_HOLD_MARGIN SDM_ECO_REPAIR_DESIGN SDM_ECO_CLOCK_SLEW SDM_ECO_CLOCK_SEGMENT
+    SDM_ECO_FULL_REROUTE} {
   if {![info exists ::env($name)]} {
     error "eco: $name is not set"
   }
@@ -152,6 +155,133 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
+# Parasitics of the changed nets
+# ----------------------------------------------------------------------------
+# Each read_spef replaces every parasitic in the session, estimates too, so
+# a net that the repair adds or reconnects had no wire at all once the
+# extracted file was read again: on route 4 the clock pin of
+# u_core_reset.sync_stage1, moved behind a new repeater, read 32 ps early at
+# FF and its hold +57.7 ps where the routed result was -12.7 ps. The
+# estimates are therefore written out, and each corner reads one file: the
+# extracted nets whose pins are unchanged, and the estimate of every other
+# net. The estimate file counts in fF, kohm and ps, the extracted one in pF,
+# ohm and ns.
+proc changed_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::connections $name] || [dict get $::connections $name] ne [net_pins $net]} {
+      dict set found [string map {\\ {}} $name] 1
+    }
+  }
+  return $found
+}
+
+proc spef_fields {line} {
+  return [regexp -all -inline {\S+} $line]
+}
+
+proc merge_spef {extracted estimated out_file changed} {
+  set blocks {}
+  set found 0
+  set in [open $estimated]
+  fconfigure $in -buffersize 1000000
+  set keep 0
+  set section ""
+  while {[gets $in line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      lassign [spef_fields $line] -> name cap
+      set keep [dict exists $changed [string map {\\ {}} $name]]
+      if {$keep} {
+        lappend blocks "*D_NET $name [expr {$cap * 1e-3}]"
+        incr found
+        set section ""
+      }
+      continue
+    }
+    if {!$keep} {
+      continue
+    }
+    set fields [spef_fields $line]
+    switch -glob -- [lindex $fields 0] {
+      {\*CONN} - {\*CAP} - {\*RES} {
+        set section [lindex $fields 0]
+        lappend blocks $line
+      }
+      {\*END} {
+        lappend blocks $line
+        set keep 0
+      }
+      default {
+        if {$section eq "*CAP" && [llength $fields] in {3 4}} {
+          lset fields end [expr {[lindex $fields end] * 1e-3}]
+          lappend blocks [join $fields]
+        } elseif {$section eq "*RES" && [llength $fields] == 4} {
+          lset fields end [expr {[lindex $fields end] * 1e3}]
+          lappend blocks [join $fields]
+        } elseif {$section eq "*CONN" || [llength $fields] == 0} {
+          lappend blocks $line
+        } else {
+          error "eco: unparsed line in $estimated: $line"
+        }
+      }
+    }
+  }
+  close $in
+  set in [open $extracted]
+  set out [open $out_file w]
+  fconfigure $in -buffersize 1000000
+  fconfigure $out -buffersize 1000000
+  set names {}
+  set dropping 0
+  while {[gets $in line] >= 0} {
+    if {$dropping} {
+      if {[string match {\*END*} $line]} {
+        set dropping 0
+      }
+      continue
+    }
+    if {[string match {\*D_NET *} $line]} {
+      set key [lindex [spef_fields $line] 1]
+      set name [expr {[dict exists $names $key] ? [dict get $names $key] : [string map {\\ {}} $key]}]
+      if {[dict exists $changed $name]} {
+        set dropping 1
+        continue
+      }
+    } elseif {[regexp {^(\*\d+) (\S+)$} $line -> key name]} {
+      dict set names $key [string map {\\ {}} $name]
+    }
+    puts $out $line
+  }
+  puts $out ""
+  puts $out [join $blocks "\n"]
+  close $in
+  close $out
+  return $found
+}
+
+proc annotate {label} {
+  set changed [changed_nets]
+  set stem $::env(OBJECTS_DIR)/5_4_eco_estimate
+  file delete -force {*}[glob -nocomplain ${stem}_*.spef]
+  estimate_parasitics -global_routing -spef_file $stem.spef
+  set files [lsort [glob -nocomplain ${stem}_*.spef]]
+  if {![llength $files]} {
+    error "eco: estimate_parasitics wrote no file ${stem}_<corner>.spef"
+  }
+  foreach file $files {
+    set corner [string range [file rootname [file tail $file]] [string length [file tail $stem]_] end]
+    set merged $::env(OBJECTS_DIR)/5_4_eco_merged_$corner.spef
+    set found [merge_spef $::before_spef $file $merged $changed]
+    read_spef -corner $corner $merged
+  }
+  puts "eco: parasitics $label: extracted, with estimates for $found of [dict size $changed] changed nets"
+}
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 # The scan stitch joins chain ends straight to the ports. Each port whose net
@@ -201,8 +331,7 @@ timed repair_design {
     set before_count [llength [$block getInsts]]
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
     set repeaters [expr {[llength [$block getInsts]] - $before_count}]
-    estimate_parasitics -global_routing
-    read_spef $before_spef
+    annotate {after slew repair}
   }
 }
 
@@ -210,8 +339,9 @@ timed repair_design {
 # Clock drivers
 # ----------------------------------------------------------------------------
 # A clock pin whose slew at the slow corner passes SDM_ECO_CLOCK_SLEW gets
-# the next larger buffer or gate of its driver's family, or a repeater.
+# the next larger buffer or gate of its driver's family, or repeaters.
 set clock_upsized 0
+set clock_repeaters 0
 set clock_repeater_cell BUFx4_ASAP7_75t_SL
 proc compare_x {first second} {
   set x0 [lindex [[[sta::sta_to_db_pin $first] getInst] getLocation] 0]
@@ -251,23 +381,40 @@ timed clock_drivers {
       }
     }
   }
+  # A slow pin near its driver gets a larger driver. A slow pin farther than
+  # half of SDM_ECO_CLOCK_SEGMENT from it has a long wire, which a larger
+  # driver does not shorten: on route 4, wire8292 reached
+  # u_core_reset.sync_stage1 147 um away and read 141.6 ps at SS, and after
+  # it was made a BUFx24 the routed pin read 170.9 ps at TT. Such pins,
+  # those within 20 um of each other together, get a chain of repeaters
+  # evenly spaced from the driver, no wire longer than one segment.
+  set dbu [$block getDbUnitsPerMicron]
+  set segment [expr {$::env(SDM_ECO_CLOCK_SEGMENT) * $dbu}]
   dict for {name entry} $drivers {
     lassign $entry inst pins
-    set larger [next_size [[$inst getMaster] getName]]
-    if {$larger ne ""} {
-      $inst swapMaster [[ord::get_db] findMaster $larger]
-      puts "eco: clock driver $name now $larger"
-      incr clock_upsized
-      continue
-    }
-    # A driver of the largest size has a long wire to the slow pins: on
-    # route 2 a BUFx24 leaf reached one register 113 um away (96.8 ps at
-    # TT). The slow pins within 20 um of each other share a repeater
-    # halfway between the driver and them.
     lassign [$inst getLocation] x0 y0
-    set dbu [$block getDbUnitsPerMicron]
+    set near {}
+    set far {}
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x1 y1
+      if {abs($x1 - $x0) + abs($y1 - $y0) > $segment / 2} {
+        lappend far $pin
+      } else {
+        lappend near $pin
+      }
+    }
+    if {[llength $near]} {
+      set larger [next_size [[$inst getMaster] getName]]
+      if {$larger ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $larger]
+        puts "eco: clock driver $name now $larger for [llength $near] pins near it"
+        incr clock_upsized
+      } else {
+        puts "eco: clock driver $name has no larger size for [llength $near] pins near it"
+      }
+    }
     set groups {}
-    foreach pin [lsort -command [list compare_x] $pins] {
+    foreach pin [lsort -command [list compare_x] $far] {
       lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x1 y1
       if {[llength $groups] && $x1 - [lindex $groups end 0] <= 20 * $dbu} {
         lset groups end 1 [concat [lindex $groups end 1] [list $pin]]
@@ -285,17 +432,31 @@ timed clock_drivers {
         set sum_y [expr {$sum_y + $y}]
       }
       set count [llength $group_pins]
-      insert_buffer -buffer_cell $clock_repeater_cell -load_pins $group_pins \
-        -location [list [expr {($x0 + $sum_x / $count) / 2.0 / $dbu}] [expr {($y0 + $sum_y / $count) / 2.0 / $dbu}]] \
-        -buffer_name eco_clkrep_ -net_name eco_clkrep_net_
-      [[sta::sta_to_db_pin [lindex $group_pins 0]] getNet] setSigType CLOCK
-      puts "eco: clock repeater halfway from $name to $count pins ([get_full_name [lindex $group_pins 0]])"
-      incr clock_upsized
+      set cx [expr {$sum_x / $count}]
+      set cy [expr {$sum_y / $count}]
+      set distance [expr {abs($cx - $x0) + abs($cy - $y0)}]
+      set segments [expr {max(2, int(ceil($distance / $segment)))}]
+      # The repeater nearest the pins comes first; each next one drives the
+      # input of the one before.
+      set loads $group_pins
+      for {set k [expr {$segments - 1}]} {$k >= 1} {incr k -1} {
+        set x [expr {($x0 + ($cx - $x0) * $k / double($segments)) / $dbu}]
+        set y [expr {($y0 + ($cy - $y0) * $k / double($segments)) / $dbu}]
+        insert_buffer -buffer_cell $clock_repeater_cell -load_pins $loads \
+          -location [list $x $y] -buffer_name eco_clkrep_ -net_name eco_clkrep_net_
+        set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+        $net setSigType CLOCK
+        set repeater [[$net getFirstOutput] getInst]
+        set loads [list [sta::find_pin [$repeater getName]/A]]
+        incr clock_repeaters
+      }
+      [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+      puts [format "eco: clock wire from %s to %d pins (%s), %.1f um, split by %d repeaters" \
+        $name $count [get_full_name [lindex $group_pins 0]] [expr {$distance / $dbu}] [expr {$segments - 1}]]
     }
   }
-  if {$clock_upsized} {
-    estimate_parasitics -global_routing
-    read_spef $before_spef
+  if {$clock_upsized || $clock_repeaters} {
+    annotate {after the clock drivers}
   }
 }
 
@@ -366,8 +527,7 @@ timed own_clock_buffer {
     puts "eco: $name clocked by [$inst getName] beside [$leaf getName]"
     incr own_clock_buffers
   }
-  estimate_parasitics -global_routing
-  read_spef $before_spef
+  annotate {after the own clock buffers}
 }
 
 # ----------------------------------------------------------------------------
@@ -380,8 +540,7 @@ timed repair_setup {
 # parasitics marked invalid, and the hold repair then stops with EST-0104
 # unless they are estimated again.
 timed repair_hold {
-  estimate_parasitics -global_routing
-  read_spef $before_spef
+  annotate {before hold repair}
   repair_timing -hold -hold_margin $::env(SDM_ECO_HOLD_MARGIN) -max_passes 20 \
     -max_buffer_percent 1 -verbose
 }
@@ -391,6 +550,9 @@ set hold_cell $::env(HOLD_BUF_CELL)
 set delay_buffers 0
 timed delay_buffers {
   for {set pass 0} {$pass < 3} {incr pass} {
+    if {$delay_buffers} {
+      annotate "after $delay_buffers delay buffers"
+    }
     set pins [dict create]
     foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0] {
       set pin [get_property $path endpoint]
@@ -427,7 +589,10 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-puts "eco: $added cells added ($port_buffers port buffers, $repeaters by slew repair, $delay_buffers delay buffers), $resized resized ($clock_upsized clock drivers or repeaters)"
+puts "eco: $added cells added ($port_buffers port buffers, $repeaters by slew repair, $clock_repeaters clock repeaters,\
+  $own_clock_buffers own clock buffers, $delay_buffers delay buffers,\
+  [expr {$added - $port_buffers - $repeaters - $clock_repeaters - $own_clock_buffers - $delay_buffers}] by timing repair),\
+  $resized resized ($clock_upsized clock drivers)"
 
 set locked [lock_placed $changed]
 timed detailed_placement {
@@ -579,15 +744,17 @@ proc nets_across {boxes skip} {
   return $found
 }
 
-# With SDM_ECO_FULL_REROUTE set, every signal and clock net is routed
-# again on its guides. On the cluster's route 2 the router's first pass
-# over 1,371 changed and neighbouring nets left 12,938 markers (against 223
-# on the tile), spread over M2 to M6.
+# With SDM_ECO_FULL_REROUTE set, every signal net is routed again on its
+# guides. On the cluster's route 2 the router's first pass over 1,371
+# changed and neighbouring nets left 12,938 markers (against 223 on the
+# tile), spread over M2 to M6. A clock net that the repair did not change
+# keeps its wires, so that the clock arrivals on which hold was repaired
+# stay as extracted wherever the repair left the tree alone.
 set neighbours 0
 timed neighbour_nets {
   if {$::env(SDM_ECO_FULL_REROUTE)} {
     foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
         dict set dirty [$net getName] $net
         incr neighbours
       }
