@@ -54,3 +54,5 @@ sdm_cluster grt 4 (tree 7: trunk RC in the balance; no delay at the pin),33.2,0.
 sdm_cluster route 4 (tree 7; 10 passes; before repair; extracted),50.2,0.0,-8.7,0,0,
 sdm_cluster eco 4 (route 4: slew repair, clock drivers and repeaters, hold to 15 ps, full reroute),52.7,0.0,-12.7,,0,
 sdm_cluster signoff 3 (route 4 with repair; hold 2 ends and clock slew 5 pins open),48.6,0.0,-11.4,,0,4217.5
+sdm_cluster eco 4 repair 2 (route 4: estimates on changed nets, clock repeaters, clock wires kept),47.2,0.0,3.9,,0,
+sdm_cluster signoff 4 (route 4 with repair 2; 1 slew pin open),45.8,0.0,8.5,,0,4213.7
