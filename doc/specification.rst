@@ -414,10 +414,7 @@ channels of 9.2 um between the tiles and end gaps of 9.5 um.
 ------------------------------------------------------------------------------
 
 The top builds a balanced ``clk_core`` trunk along the south strip to each
-tile's clock pin at the middle of its south edge. The trunk and every other
-clock net of the top are routed on M4 and M5 only, because M6 runs under
-the top's dense M7 supply straps (section 6.2), where a trunk wire has about
-twice the capacitance that it has on M4. It balances its own
+tile's clock pin at the middle of its south edge. It balances its own
 registers to within 10 ps of the mean arrival at the tiles' port registers,
 because the cluster's port budgets count from its own registers. The SRAM
 clock pins are taken from the register tree about 50 ps early. This meets the
