@@ -74,12 +74,15 @@ been made, so those rows stay open.
        most 840 ps.
      - sign-off timing of both levels at the revision B budgets, flat timing
        across the hierarchy
-     - open: on route 4 of the cluster the top's registers stand 6.1 ps
-       before the tiles' port registers at SS and 16.3 ps before them at FF
-       (flat, ``cluster_signoff_3``; route 2 read +38.9 ps and +5.0 ps); the
-       tree step now measures the trunk with its extracted wire figures and
-       read +1.9 ps and -9.4 ps; the revision B run misses setup by 17.3 ps
-       at SS on the tiles' store-data inputs
+     - open: on route 4 of the cluster with its second repair the top's
+       registers stand 5.7 ps before the tiles' port registers at SS and
+       16.0 ps before them at FF (flat, ``cluster_eco_2``; route 2 read
+       +38.9 ps and +5.0 ps); the tree step read +1.9 ps and -9.4 ps; the
+       routed trunk reaches the tile pins 35.5 ps apart at SS, because its
+       east half extracts at about twice the capacitance per um of the west
+       half (on M4 as on M6, ``cluster_route_5``), which puts the tiles' mean
+       about 13 ps later than the tree step's estimate; the revision B run
+       misses setup by 15.4 ps at SS on the tiles' store-data inputs
    * - DR-5
      - An eight-entry fabric-to-core FIFO holds write pointer 6 and read
        pointer 4. ``rst_fab_n`` alone cleared the write pointer, so the core
