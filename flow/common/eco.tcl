@@ -542,8 +542,25 @@ proc next_size {master_name} {
 timed clock_drivers {
   set limit [expr {$::env(SDM_ECO_CLOCK_SLEW) * 1e-12}]
   set drivers {}
+  # Buffers inside the tree count as well. On route 6 clkbuf_leaf_22 sat
+  # 133 um from its driver and read 261 ps of slew at SS at its input, and
+  # the wire and the slow edge put its registers 56 ps after the mean of
+  # the port registers at FF (u_router.beat_addr[27], limit 55.6 ps). The
+  # trunk keeps its own buffers.
+  set clock_pins [all_registers -clock_pins]
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {[$net getSigType] ne "CLOCK" || ($rule ne "NULL" && [$rule getName] eq "sdm_trunk")} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [[$iterm getInst] getMaster]]} {
+        lappend clock_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
   if {$limit > 0} {
-    foreach pin [all_registers -clock_pins] {
+    foreach pin $clock_pins {
       set slew [sta::time_ui_sta [get_property $pin slew_max]]
       if {$slew > $limit} {
         set net [[sta::sta_to_db_pin $pin] getNet]
