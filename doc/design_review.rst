@@ -92,8 +92,12 @@ been made, so those rows stay open.
        the trunk routed again to its rule inside the repair, a scratch
        trial read -0.1 ps at SS and -12.3 ps at FF (``cluster_eco_6``); the
        gap of about 15 ps between the corners comes from the trunk's wire
-       against the top's buffer chain; the revision B run misses setup by
-       17.1 ps at SS on the tiles' store-data inputs
+       against the top's buffer chain; in the flow (repair 7, not kept for
+       a port skew miss) the offset read -0.7 ps at SS and -12.9 ps at FF
+       (``cluster_eco_7``), and no cell in front of the top's branch root
+       centres the corners, since the smallest adds 17 ps at SS; the
+       revision B run misses setup by 17.1 ps at SS on the tiles'
+       store-data inputs (-11.6 ps with repair 7)
    * - DR-5
      - An eight-entry fabric-to-core FIFO holds write pointer 6 and read
        pointer 4. ``rst_fab_n`` alone cleared the write pointer, so the core

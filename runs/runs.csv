@@ -64,3 +64,8 @@ sdm_cluster grt 6 (tree 7; trunk nets at double spacing; stage report),32.8,0.0,
 sdm_cluster route 6 (10 passes; before repair; repair stage extraction),31.5,0.0,-5.7,0,0,
 sdm_cluster eco 6 repair 5 (route 6: trunk spacing undone by the full reroute; not kept),31.6,0.0,-4.6,,0,
 sdm_cluster eco 6 trial (route 6: trunk nets routed again with their rule; scratch, not kept),28.6,0.0,-2.2,,0,
+sdm_cluster eco 7 repair 7 (route 6 in the flow: trunk routed again to its rule, hold floor; not kept),29.8,0.0,4.4,,0,
+sdm_cluster signoff 7 (route 6 with repair 7; clocks: port skew 55.8 ps at FF),29.5,0.0,5.9,,0,4243.6
+sdm_cluster eco 8 repair 8 (route 6: repeaters at clock buffer inputs; not kept),38.4,0.0,-0.6,,0,
+sdm_cluster signoff 8 (route 6 with repair 8; slack: hold -0.5 ps at FF on one scan input),49.9,0.0,-0.5,,0,4243.4
+sdm_tile cts 3 (leaf balance; SRAM clocks on two buffers, trimmed; branch tile-clock-trial, not in the flow),-3.4,-24.3,3.0,,,3796.6

@@ -36,11 +36,16 @@ from route 4's tree (`runs/cluster_trunk_rule.rst`) and again in the flow
 signal net again with the clock rules lifted, which put signal wires beside
 the trunk once more, spread the pins over 48.9 ps and left hold at FF at
 -4.6 ps on tile 0's inputs (`runs/cluster_eco_5.rst`). Route 6 was not
-kept, and the flow builds route 4. In a scratch trial that routed the trunk
-again with its rule inside the repair, the pins stayed 18.2 ps apart, the
-offset read -0.1 ps at SS and -12.3 ps at FF, and one scan input missed
-hold at FF by 2.2 ps (`runs/cluster_eco_6.rst`, not signed off). The design is **not signed off** at all
-of its targets.
+kept, and the flow builds route 4. Repairs 7 and 8
+on route 6 routed the trunk again to its rule, and the pins stayed 19.5 ps
+apart; repair 7 then failed sign-off's port skew at FF by 0.3 ps behind a
+long wire inside the top's tree, and repair 8 split that wire but left one
+scan input 0.5 ps short of hold at FF (`runs/cluster_eco_7.rst`,
+`runs/cluster_eco_8.rst`), so neither was kept. A trial of the tile's
+clock step, with leaf balancing and SRAM clocks on two buffers, narrowed
+the tile's register spread at SS from 52.6 to 36.0 ps after routing
+(`runs/tile_cts_3.rst`); it is not yet in the flow. The design is **not
+signed off** at all of its targets.
 
 ## Targets and results
 
