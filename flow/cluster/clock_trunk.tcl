@@ -5,26 +5,7 @@
 # tree. The tile clock pins were taken off clk_core by pre_cts.tcl and are
 # listed in ::tile_clock_pins.
 
-proc ::clock_buffer {name master_name x y input} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "clock_buffer: no cell $master_name"
-  }
-  set inst [odb::dbInst_create $block $master clkbuf_$name]
-  set output [odb::dbNet_create $block clknet_$name]
-  $output setSigType CLOCK
-  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $input
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $output
-    }
-  }
-  return $output
-}
+source [file join [file dirname [info script]] .. common clock_leaves.tcl]
 
 # ----------------------------------------------------------------------------
 # Tile clock pins by side

@@ -82,6 +82,7 @@ CLUSTER_PLACE_INPUTS = $(CLUSTER_FLOW)/scan_stitch.tcl $(CLUSTER_ROOT)/flow/comm
   $(CLUSTER_FLOW)/pre_global_place.tcl $(CLUSTER_FLOW)/link_regions.tcl
 CLUSTER_CTS_INPUTS = $(CLUSTER_FLOW)/back_end.mk $(CLUSTER_FLOW)/pre_cts.tcl $(CLUSTER_FLOW)/post_cts.tcl \
   $(CLUSTER_FLOW)/clock_trunk.tcl $(CLUSTER_FLOW)/clock_balance.tcl $(CLUSTER_ROOT)/flow/common/sram_clocks.tcl \
+  $(CLUSTER_ROOT)/flow/common/clock_leaves.tcl \
   $(CLUSTER_ROOT)/flow/common/clock_nets.tcl $(CLUSTER_ROOT)/flow/common/clock_report.tcl \
   $(CLUSTER_ROOT)/flow/common/hold_repair.tcl $(CLUSTER_ROOT)/flow/common/flow_constraints.tcl \
   $(TILE_VIEW_FILES) $(TILE_VIEWS)/sdm_tile_latency_slow.tcl $(TILE_VIEWS)/sdm_tile_latency_fast.tcl
@@ -90,7 +91,9 @@ CLUSTER_GRT_INPUTS = $(CLUSTER_FLOW)/back_end.mk $(CLUSTER_FLOW)/pre_global_rout
 CLUSTER_ROUTE_INPUTS = $(CLUSTER_FLOW)/back_end.mk
 CLUSTER_ECO_INPUTS = $(CLUSTER_FLOW)/back_end.mk $(CLUSTER_FLOW)/eco.mk $(CLUSTER_FLOW)/sdm_cluster.sdc \
   $(CLUSTER_ROOT)/flow/common/eco.tcl $(CLUSTER_ROOT)/flow/common/eco_rc.tcl \
-  $(CLUSTER_ROOT)/flow/common/flow_constraints.tcl
+  $(CLUSTER_ROOT)/flow/common/eco_offset.tcl $(CLUSTER_ROOT)/flow/common/level_offset.tcl \
+  $(CLUSTER_ROOT)/flow/common/clock_report.tcl $(CLUSTER_ROOT)/flow/common/flow_constraints.tcl \
+  $(TILE_VIEWS)/sdm_tile_latency_slow.tcl $(TILE_VIEWS)/sdm_tile_latency_fast.tcl
 
 $(CLUSTER_STAMPS)/%.stamp: FORCE
 	@$(CLUSTER_STAMP) $@ $(CLUSTER_$(shell echo $* | tr a-z A-Z)_INPUTS)

@@ -38,3 +38,10 @@ export SDM_ECO_FULL_REROUTE   = 1
 export SDM_ECO_SLEW_MARGIN    = 25
 export SDM_ECO_LOW_METAL      = 100
 export SDM_ECO_DATA_SEGMENT   = 70
+# Endpoints that the resizer leaves below 8 ps of hold (it keeps
+# SDM_ECO_HOLD_MARGIN where it can) get a delay buffer at the pin.
+export SDM_ECO_HOLD_FLOOR     = 8
+# The clock offset to the tiles is centred between the corners with one cell
+# of the tree step's delay menu in front of the top's branch root.
+export SDM_ECO_OFFSET_ROOT    = clkbuf_top_root
+export SDM_ECO_OFFSET_CELLS   = $(CLOCK_DELAY_MENU)

@@ -8,6 +8,8 @@
 # Settings, from the make rule:
 #   SDM_ECO_SDC            the level's own SDC, read again on the routed tree
 #   SDM_ECO_HOLD_MARGIN    hold margin of the repair (ps)
+#   SDM_ECO_HOLD_FLOOR     endpoints that the repair leaves below this hold
+#                          slack (ps) get a delay buffer at the pin
 #   SDM_ECO_REPAIR_DESIGN  1: slew and capacitance repair with SLEW_MARGIN
 #                          and CAP_MARGIN before the timing repair
 #   SDM_ECO_CLOCK_SLEW     clock pins over this slew at the slow corner (ps)
@@ -21,6 +23,11 @@
 #   SDM_ECO_DATA_SEGMENT   longest signal wire between those repeaters (um)
 #   SDM_ECO_FULL_REROUTE   1: every net is routed again on its guides, not
 #                          only the changed nets and their neighbours
+#   SDM_ECO_OFFSET_ROOT    the branch root of the top's own registers
+#   SDM_ECO_OFFSET_CELLS   cells that may go in front of that root to centre
+#                          the clock offset to the tiles (TILE_LATENCY_FILES)
+#                          between the corners (eco_offset.tcl); empty leaves
+#                          the root as built
 # The tile's repair stage (flow/tile/eco.tcl) is the first version of this
 # script and stays as it is until the tile is next rebuilt, so that its
 # signed-off database keeps its stamp.
@@ -85,7 +92,8 @@ timed extract_before {
 # tile's route 6 a different reference register, and 7.5 ps more setup miss
 # on ex_bundle_valid), so the level's SDC is read again on the extracted tree.
 foreach name {SDM_ECO_SDC SDM_ECO_HOLD_MARGIN SDM_ECO_REPAIR_DESIGN SDM_ECO_CLOCK_SLEW SDM_ECO_CLOCK_SEGMENT
-    SDM_ECO_CLOCK_REPEATER SDM_ECO_FULL_REROUTE SDM_ECO_SLEW_MARGIN SDM_ECO_LOW_METAL SDM_ECO_DATA_SEGMENT} {
+    SDM_ECO_CLOCK_REPEATER SDM_ECO_FULL_REROUTE SDM_ECO_SLEW_MARGIN SDM_ECO_LOW_METAL SDM_ECO_DATA_SEGMENT
+    SDM_ECO_HOLD_FLOOR SDM_ECO_OFFSET_ROOT SDM_ECO_OFFSET_CELLS} {
   if {![info exists ::env($name)]} {
     error "eco: $name is not set"
   }
@@ -652,6 +660,63 @@ timed own_clock_buffer {
 }
 
 # ----------------------------------------------------------------------------
+# Clock offset between the levels
+# ----------------------------------------------------------------------------
+# The top's registers are to arrive within 10 ps of the mean arrival at the
+# tiles' port registers at every corner. The tiles' path holds the trunk's
+# wire, whose delay hardly changes with the corner, and the top's a chain of
+# buffers, so extracted after routing the offset falls by 12 to 15 ps from
+# SS to FF (route 6: +0.8 ps at SS, -14.6 ps at FF before repair), where the
+# tree step balanced at SS alone. A cell in front of the top's branch root
+# delays the top's registers more at SS than at FF and can centre the two
+# corners on zero. Trial edits outside the resizer stop its later repairs
+# (EST-0104), so eco_offset.tcl measures each cell of SDM_ECO_OFFSET_CELLS
+# in a session of its own, and this one inserts the chosen cell with the
+# resizer before the timing repair, which then repairs hold on the new
+# arrivals.
+source $flow_dir/level_offset.tcl
+foreach file $::env(TILE_LATENCY_FILES) {
+  source $file
+}
+set offset_cells 0
+timed clock_offset {
+  set tile_pins [tile_clock_pins]
+  set offsets [level_offsets $tile_pins]
+  puts [format "eco: clock offset before the repair's cell %+.1f ps (slow) %+.1f ps (fast)" \
+    [dict get $offsets slow] [dict get $offsets fast]]
+  if {[llength $::env(SDM_ECO_OFFSET_CELLS)]} {
+    set choice_file $::env(OBJECTS_DIR)/5_4_eco_offset.tcl
+    file delete -force $choice_file
+    set ::env(ECO_SPEF) $before_spef
+    set ::env(ECO_OFFSET_CHOICE) $choice_file
+    exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) \
+      $flow_dir/eco_offset.tcl >@ stdout 2>@ stderr
+    if {![file exists $choice_file]} {
+      error "eco: the offset trial wrote no $choice_file"
+    }
+    unset -nocomplain offset_cell
+    source $choice_file
+    if {![info exists offset_cell]} {
+      error "eco: $choice_file names no cell"
+    }
+    if {$offset_cell ne ""} {
+      set root [$block findInst $::env(SDM_ECO_OFFSET_ROOT)]
+      set dbu [$block getDbUnitsPerMicron]
+      lassign [$root getLocation] x y
+      insert_buffer -buffer_cell $offset_cell -load_pins [get_pins $::env(SDM_ECO_OFFSET_ROOT)/A] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_offset_ -net_name eco_offset_net_
+      [[$root findITerm A] getNet] setSigType CLOCK
+      incr offset_cells
+      annotate {after the offset cell}
+      set offsets [level_offsets $tile_pins]
+      puts [format "eco: clock offset with %s before %s %+.1f ps (slow) %+.1f ps (fast)" \
+        $offset_cell $::env(SDM_ECO_OFFSET_ROOT) [dict get $offsets slow] [dict get $offsets fast]]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 timed repair_setup {
@@ -666,28 +731,34 @@ timed repair_hold {
     -max_buffer_percent 1 -verbose
 }
 
-# Endpoints that the resizer left below zero get a delay buffer at the pin.
+# Endpoints that the resizer left below SDM_ECO_HOLD_FLOOR ps get a delay
+# buffer at the pin, unless their setup slack is under 50 ps. On route 6 the
+# resizer left g_link[2].u_stage.rsp_data[31]/SI at +1.3 ps at FF on the
+# estimates (RSZ-0064, the endpoint unchanged over 150 of its moves), and
+# routing has read hold up to 10 ps worse than those estimates (repair 4:
+# +10.6 ps estimated, +0.5 ps routed); a delay buffer there took it to
+# +11.5 ps in a trial. One pass: in a trial on route 4 with 200 such
+# buffers, the timing update after their parasitics were read stopped on an
+# assertion in the timing graph, so their wires are left to the extraction
+# after routing.
 set hold_cell $::env(HOLD_BUF_CELL)
 set delay_buffers 0
 timed delay_buffers {
-  for {set pass 0} {$pass < 3} {incr pass} {
-    if {$delay_buffers} {
-      annotate "after $delay_buffers delay buffers"
+  set pins [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max $::env(SDM_ECO_HOLD_FLOOR)] {
+    set pin [get_property $path endpoint]
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup] && $setup < 50} {
+      puts [format "eco: no delay buffer at %s, setup slack %.1f ps" [get_full_name $pin] $setup]
+      continue
     }
-    set pins [dict create]
-    foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0] {
-      set pin [get_property $path endpoint]
-      dict set pins [get_full_name $pin] $pin
-    }
-    if {![dict size $pins]} {
-      break
-    }
-    dict for {name pin} $pins {
-      insert_buffer -buffer_cell $hold_cell -load_pins $pin \
-        -buffer_name eco_delay_ -net_name eco_delay_net_
-      puts "eco: delay buffer at $name"
-      incr delay_buffers
-    }
+    dict set pins [get_full_name $pin] $pin
+  }
+  dict for {name pin} $pins {
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+      -buffer_name eco_delay_ -net_name eco_delay_net_
+    puts "eco: delay buffer at $name"
+    incr delay_buffers
   }
 }
 report_eco_timing repaired
@@ -711,8 +782,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $added cells added ($port_buffers port buffers, $data_repeaters on long wires, $repeaters by slew repair,\
-  $clock_repeaters clock repeaters, $own_clock_buffers own clock buffers, $delay_buffers delay buffers,\
-  [expr {$added - $port_buffers - $data_repeaters - $repeaters - $clock_repeaters - $own_clock_buffers - $delay_buffers}] by timing repair),\
+  $clock_repeaters clock repeaters, $own_clock_buffers own clock buffers, $offset_cells offset cells,\
+  $delay_buffers delay buffers, [expr {$added - $port_buffers - $data_repeaters - $repeaters - $clock_repeaters\
+  - $own_clock_buffers - $offset_cells - $delay_buffers}] by timing repair),\
   $resized resized ($clock_upsized clock drivers)"
 
 set locked [lock_placed $changed]
@@ -873,6 +945,18 @@ timed neighbour_nets {
   if {$::env(SDM_ECO_FULL_REROUTE)} {
     foreach net [$block getNets] {
       if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+        dict set dirty [$net getName] $net
+        incr neighbours
+      }
+    }
+    # The trunk nets are routed again too, with their spacing rule, so that
+    # the signal wires routed again keep their distance from them. Left
+    # alone, they lost the rule while the router ran (see below), and on
+    # route 6 the signal wires packed beside them spread the tile clock pins
+    # from 21.2 to 48.9 ps at SS; routed again to the rule in a trial, 18.2.
+    foreach net [$block getNets] {
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL" && [$rule getName] eq "sdm_trunk" && [$net getWire] ne "NULL"} {
         dict set dirty [$net getName] $net
         incr neighbours
       }

@@ -1,9 +1,9 @@
 # ============================================================================
-# post_cts.tcl : SRAM clocks, port budgets from the tree, then repair
+# post_cts.tcl : clock balance, SRAM clocks, port budgets, repair
 # ============================================================================
 # ORFS has unset SDC_FILE by now, so the SDC comes from SDM_FLOW_SDC.
 
-source [file join [file dirname [info script]] sram_clocks.tcl]
+source [file join [file dirname [info script]] clock_leaves.tcl]
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -11,11 +11,29 @@ estimate_parasitics -placement
 report_gated_latency clk_core
 
 # ----------------------------------------------------------------------------
+# Late and early leaves
+# ----------------------------------------------------------------------------
+# The builder delays the 294 ungated registers by a chain of balancing
+# buffers to match the gated branches and overshoots by about 25 ps, while
+# the gates of the address units sit about 35 ps apart on its gate tree.
+# Late groups move to earlier taps, together where a whole subtree is late,
+# and early leaf nets get delay buffers. Register leaf nets and SRAM clock
+# nets are no taps, so that no group hangs behind another leaf.
+move_late_leaves clk_core $::env(CLOCK_LEAF_LATE) {sram_* clknet_leaf_*_clk_core_regs} 1 3 \
+  $::env(CLOCK_LEAF_WIRE)
+delay_early_leaves clk_core $::env(CLOCK_LEAF_EARLY) $::env(CLOCK_DELAY_BUFFER)
+report_gated_latency clk_core
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins back on the register tree
 # ----------------------------------------------------------------------------
 # About 50 ps ahead of the registers, which gives the SRAM inputs their hold
-# time without buffer chains.
-hang_sram_clocks clk_core $::sram_clock_pins 50e-12 $::env(SRAM_CLOCK_BUFFER)
+# time without buffer chains. The buffers are hung 10 ps earlier than that,
+# because the trim can slow an SRAM by tens of ps but speed it up by only a
+# few.
+hang_sram_clocks clk_core $::sram_clock_pins 60e-12 $::env(SRAM_CLOCK_BUFFER) $::env(SRAM_CLOCK_WIRE)
+report_sram_clocks clk_core [report_clock_latency clk_core]
+trim_sram_clocks clk_core 50e-12 $::env(SRAM_CLOCK_MENU)
 report_sram_clocks clk_core [report_clock_latency clk_core]
 
 # ----------------------------------------------------------------------------

@@ -17,7 +17,28 @@ export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets \
                             -buf_list "BUFx12_ASAP7_75t_SL BUFx24_ASAP7_75t_SL" \
                             -root_buf BUFx24_ASAP7_75t_SL \
                             -macro_clustering_size 5 -macro_clustering_max_diameter 40
+
+# Each SRAM hangs on the tree through two buffers, one at the tap and one
+# beside the SRAM, so that the wire between them, whose routed layer the
+# estimate does not know, drives neither the tree nor the SRAM's 25 fF
+# clock pin. That wire is charged 0.4 ps for each um in the first pass. The
+# trim menu runs from the fastest cell to the slowest, as measured on an
+# SRAM's clock pin.
 export SRAM_CLOCK_BUFFER  = BUFx12_ASAP7_75t_SL
+export SRAM_CLOCK_WIRE    = 0.4
+export SRAM_CLOCK_MENU    = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+                            BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx5_ASAP7_75t_SL \
+                            BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_L \
+                            BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L
+
+# Register groups 10 ps or more from the mean at SS are moved or delayed,
+# for a register spread of about 30 ps within the tile's 40 ps share. A
+# moved gate or leaf buffer is charged 0.3 ps for each um of wire to its
+# new tap.
+export CLOCK_LEAF_LATE    = 10
+export CLOCK_LEAF_EARLY   = 10
+export CLOCK_LEAF_WIRE    = 0.3
+export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
 # Timing repair

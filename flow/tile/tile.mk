@@ -78,7 +78,8 @@ $(TILE_STAMPS)/place.sha: FORCE
 $(TILE_STAMPS)/cts.sha: FORCE
 	@sh scripts/stamp.sh $@ flow/tile/config.mk flow/tile/back_end.mk flow/tile/sdm_tile.sdc flow/common/pre_cts.tcl \
 	  flow/common/post_cts.tcl flow/common/clock_nets.tcl flow/common/clock_report.tcl \
-	  flow/common/sram_clocks.tcl flow/common/hold_repair.tcl flow/common/flow_constraints.tcl
+	  flow/common/sram_clocks.tcl flow/common/clock_leaves.tcl flow/common/hold_repair.tcl \
+	  flow/common/flow_constraints.tcl
 
 $(TILE_STAMPS)/grt.sha: FORCE
 	@sh scripts/stamp.sh $@ flow/tile/config.mk flow/tile/back_end.mk flow/common/pre_global_route.tcl \
