@@ -1,6 +1,8 @@
 # ============================================================================
 # eco_rc.tcl : extracted parasitics of a routed level
 # ============================================================================
+# Run by a repair stage (the tile's and the cluster's) in a session of its
+# own; ECO_SPEF names the output.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 4_cts.sdc

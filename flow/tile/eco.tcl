@@ -56,7 +56,7 @@ set before_spef $::env(OBJECTS_DIR)/5_4_eco_before.spef
 timed extract_before {
   set ::env(ECO_SPEF) $before_spef
   exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) \
-    $flow_dir/eco_rc.tcl >@ stdout 2>@ stderr
+    $flow_dir/../common/eco_rc.tcl >@ stdout 2>@ stderr
   read_spef $before_spef
 }
 
@@ -173,6 +173,23 @@ timed port_buffers {
 }
 
 # ----------------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------------
+# The flow's stages before routing repair slew on estimates. On the tile of
+# the leaf-balanced tree, the sign-off extraction read three pins over the
+# 320 ps limit at SS (u_cfg.dma_count[11]/SI at 342.8 ps), so the repair
+# stage repairs slew and capacitance again, 25% and 10% below the limits as
+# the cluster's does, which the new wires' extraction may take up.
+set slew_repeaters 0
+timed repair_design {
+  set before_count [llength [$block getInsts]]
+  repair_design -slew_margin 25 -cap_margin 10 -verbose
+  set slew_repeaters [expr {[llength [$block getInsts]] - $before_count}]
+  estimate_parasitics -global_routing
+  read_spef $before_spef
+}
+
+# ----------------------------------------------------------------------------
 # Repeaters on long wires
 # ----------------------------------------------------------------------------
 # Margins of 5 ps (setup) and the flow's hold margin cover the difference
@@ -261,26 +278,16 @@ timed repair_hold {
     -max_buffer_percent 1 -verbose
 }
 
-# Endpoints that the resizer left below zero get a delay buffer at the pin.
+# Hold at the fast corner is judged again in a session of that corner alone
+# (flow/common/fast_hold.tcl): this session, with both corners loaded, read
+# the input path to u_cfg.u_second.q[128] at +17.8 ps where sign-off read
+# -1.0 ps. Endpoints under 6 ps there get a delay buffer, in up to two
+# passes.
+source $flow_dir/../common/fast_hold.tcl
 set hold_cell $::env(HOLD_BUF_CELL)
 set delay_buffers 0
 timed delay_buffers {
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set pins [dict create]
-    foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0] {
-      set pin [get_property $path endpoint]
-      dict set pins [get_full_name $pin] $pin
-    }
-    if {![dict size $pins]} {
-      break
-    }
-    dict for {name pin} $pins {
-      insert_buffer -buffer_cell $hold_cell -load_pins $pin \
-        -buffer_name eco_delay_ -net_name eco_delay_net_
-      puts "eco: delay buffer at $name"
-      incr delay_buffers
-    }
-  }
+  set delay_buffers [fast_hold_buffers 6 2 $before_spef $::env(SDM_FLOW_SDC) $hold_cell]
 }
 report_eco_timing repaired
 
@@ -302,7 +309,7 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-puts "eco: $added cells added ($port_buffers port buffers, $repeaters repeaters, $delay_buffers delay buffers), $resized resized"
+puts "eco: $added cells added ($port_buffers port buffers, $slew_repeaters by slew repair, $repeaters repeaters, $delay_buffers delay buffers), $resized resized"
 
 set locked [lock_placed $changed]
 timed detailed_placement {

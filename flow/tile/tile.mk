@@ -89,7 +89,7 @@ $(TILE_STAMPS)/route.sha: FORCE
 	@sh scripts/stamp.sh $@ flow/tile/config.mk flow/tile/back_end.mk
 
 $(TILE_STAMPS)/eco.sha: FORCE
-	@sh scripts/stamp.sh $@ flow/tile/eco.tcl flow/tile/eco_rc.tcl flow/tile/sdm_tile.sdc \
+	@sh scripts/stamp.sh $@ flow/tile/eco.tcl flow/common/eco_rc.tcl flow/common/fast_hold.tcl flow/common/fast_hold_check.tcl flow/tile/sdm_tile.sdc \
 	  flow/common/flow_constraints.tcl
 
 # ----------------------------------------------------------------------------
