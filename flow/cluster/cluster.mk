@@ -91,6 +91,7 @@ CLUSTER_GRT_INPUTS = $(CLUSTER_FLOW)/back_end.mk $(CLUSTER_FLOW)/pre_global_rout
 CLUSTER_ROUTE_INPUTS = $(CLUSTER_FLOW)/back_end.mk
 CLUSTER_ECO_INPUTS = $(CLUSTER_FLOW)/back_end.mk $(CLUSTER_FLOW)/eco.mk $(CLUSTER_FLOW)/sdm_cluster.sdc \
   $(CLUSTER_ROOT)/flow/common/eco.tcl $(CLUSTER_ROOT)/flow/common/eco_rc.tcl \
+  $(CLUSTER_ROOT)/flow/common/fast_hold.tcl $(CLUSTER_ROOT)/flow/common/fast_hold_check.tcl \
   $(CLUSTER_ROOT)/flow/common/eco_offset.tcl $(CLUSTER_ROOT)/flow/common/level_offset.tcl \
   $(CLUSTER_ROOT)/flow/common/clock_report.tcl $(CLUSTER_ROOT)/flow/common/flow_constraints.tcl \
   $(TILE_VIEWS)/sdm_tile_latency_slow.tcl $(TILE_VIEWS)/sdm_tile_latency_fast.tcl

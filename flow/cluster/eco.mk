@@ -28,6 +28,9 @@ export SDM_ECO_SDC            = $(CLUSTER_SDC)
 export SDM_ECO_HOLD_MARGIN    = 15
 export SDM_ECO_REPAIR_DESIGN  = 1
 export SDM_ECO_CLOCK_SLEW     = 55
+# Clock buffer inputs over 150 ps (the moved leaves of the tree step, 159 to
+# 300 ps at their inputs on route 6) get the same repeaters.
+export SDM_ECO_CLOCK_BUFFER_SLEW = 150
 export SDM_ECO_CLOCK_SEGMENT  = 60
 # The repeaters are BUFx12, the tree's own smaller buffer. As BUFx4, each
 # took 41 to 46 ps at SS on its 60 um wire on route 4 with repair 3, and
@@ -38,10 +41,16 @@ export SDM_ECO_FULL_REROUTE   = 1
 export SDM_ECO_SLEW_MARGIN    = 25
 export SDM_ECO_LOW_METAL      = 100
 export SDM_ECO_DATA_SEGMENT   = 70
-# Endpoints that the resizer leaves below 8 ps of hold (it keeps
-# SDM_ECO_HOLD_MARGIN where it can) get a delay buffer at the pin.
-export SDM_ECO_HOLD_FLOOR     = 8
-# The clock offset to the tiles is centred between the corners with one cell
-# of the tree step's delay menu in front of the top's branch root.
+# Endpoints under 10 ps of hold at the fast corner, judged in a session of
+# that corner alone, get a delay buffer at the pin, in up to two passes: the
+# full reroute changes the wires beside every net after that judgement.
+export SDM_ECO_HOLD_FLOOR     = 10
+export SDM_ECO_HOLD_PASSES    = 2
+# The clock offset to the tiles is centred between the corners with one
+# buffer in front of the top's branch root. On route 6 with the tile of the
+# leaf-balanced tree, the smallest buffers of the tree step's delay menu
+# moved the offset by +17 ps at SS and +10 ps at FF, more than the +15 ps
+# that centres it; larger buffers drive the root's input faster and give
+# the smaller steps.
 export SDM_ECO_OFFSET_ROOT    = clkbuf_top_root
-export SDM_ECO_OFFSET_CELLS   = $(CLOCK_DELAY_MENU)
+export SDM_ECO_OFFSET_CELLS   = $(foreach vt,SL L,$(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_$(vt)))

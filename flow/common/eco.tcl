@@ -9,12 +9,16 @@
 #   SDM_ECO_SDC            the level's own SDC, read again on the routed tree
 #   SDM_ECO_HOLD_MARGIN    hold margin of the repair (ps)
 #   SDM_ECO_HOLD_FLOOR     endpoints that the repair leaves below this hold
-#                          slack (ps) get a delay buffer at the pin
+#                          slack (ps) at the fast corner, timed alone, get a
+#                          delay buffer at the pin (fast_hold.tcl)
+#   SDM_ECO_HOLD_PASSES    passes of those delay buffers
 #   SDM_ECO_REPAIR_DESIGN  1: slew and capacitance repair with SLEW_MARGIN
 #                          and CAP_MARGIN before the timing repair
 #   SDM_ECO_CLOCK_SLEW     clock pins over this slew at the slow corner (ps)
 #                          get a larger driver or repeaters; 0 leaves the
 #                          tree alone
+#   SDM_ECO_CLOCK_BUFFER_SLEW clock buffer inputs over this slew (ps) get the
+#                          same repeaters
 #   SDM_ECO_CLOCK_SEGMENT  longest clock wire between repeaters (um)
 #   SDM_ECO_CLOCK_REPEATER cell of those repeaters
 #   SDM_ECO_SLEW_MARGIN    slew margin of the repair (% of the limit)
@@ -29,8 +33,8 @@
 #                          between the corners (eco_offset.tcl); empty leaves
 #                          the root as built
 # The tile's repair stage (flow/tile/eco.tcl) is the first version of this
-# script and stays as it is until the tile is next rebuilt, so that its
-# signed-off database keeps its stamp.
+# script; it shares the extraction (eco_rc.tcl) and the fast-corner hold
+# check (fast_hold.tcl) with this one.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set flow_dir [file dirname [file normalize [info script]]]
@@ -541,11 +545,37 @@ proc next_size {master_name} {
 }
 timed clock_drivers {
   set limit [expr {$::env(SDM_ECO_CLOCK_SLEW) * 1e-12}]
+  set buffer_limit [expr {$::env(SDM_ECO_CLOCK_BUFFER_SLEW) * 1e-12}]
   set drivers {}
+  # Buffer inputs inside the tree count too, above a limit of their own.
+  # On route 6 clkbuf_leaf_22 sat 133 um from its driver with about 300 ps
+  # of slew at its input, and its registers came 56 ps after the port
+  # registers' mean at FF (u_router.beat_addr[27], limit 55.6 ps). Repeaters
+  # on every buffer input over the register limit (repair 8) also split
+  # wires of 85 to 110 ps ahead of u_core_reset.sync_stage1 and put it
+  # 10 ps over the insertion limit, so only the inputs over
+  # SDM_ECO_CLOCK_BUFFER_SLEW, which the tree step's moved leaves give, are
+  # taken. The trunk keeps its own buffers.
+  set clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    lappend clock_pins [list $pin $limit]
+  }
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {[$net getSigType] ne "CLOCK" || ($rule ne "NULL" && [$rule getName] eq "sdm_trunk")} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [[$iterm getInst] getMaster]]} {
+        lappend clock_pins [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $buffer_limit]
+      }
+    }
+  }
   if {$limit > 0} {
-    foreach pin [all_registers -clock_pins] {
+    foreach entry $clock_pins {
+      lassign $entry pin pin_limit
       set slew [sta::time_ui_sta [get_property $pin slew_max]]
-      if {$slew > $limit} {
+      if {$slew > $pin_limit} {
         set net [[sta::sta_to_db_pin $pin] getNet]
         foreach iterm [$net getITerms] {
           if {[$iterm isOutputSignal]} {
@@ -671,9 +701,12 @@ timed own_clock_buffer {
 # delays the top's registers more at SS than at FF and can centre the two
 # corners on zero. Trial edits outside the resizer stop its later repairs
 # (EST-0104), so eco_offset.tcl measures each cell of SDM_ECO_OFFSET_CELLS
-# in a session of its own, and this one inserts the chosen cell with the
-# resizer before the timing repair, which then repairs hold on the new
-# arrivals.
+# in sessions of their own, one for each corner (with both corners loaded
+# the timer reads resistive clock nets too fast at FF). This session
+# chooses the cell that makes the larger of the two corners' offsets
+# smallest, if it betters the tree as built by 0.5 ps, and inserts it with
+# the resizer before the timing repair, which then repairs hold on the new
+# arrivals. Its own figures below have both corners loaded.
 source $flow_dir/level_offset.tcl
 foreach file $::env(TILE_LATENCY_FILES) {
   source $file
@@ -682,23 +715,49 @@ set offset_cells 0
 timed clock_offset {
   set tile_pins [tile_clock_pins]
   set offsets [level_offsets $tile_pins]
-  puts [format "eco: clock offset before the repair's cell %+.1f ps (slow) %+.1f ps (fast)" \
+  puts [format "eco: clock offset before the repair's cell %+.1f ps (slow) %+.1f ps (fast), both corners loaded" \
     [dict get $offsets slow] [dict get $offsets fast]]
   if {[llength $::env(SDM_ECO_OFFSET_CELLS)]} {
-    set choice_file $::env(OBJECTS_DIR)/5_4_eco_offset.tcl
-    file delete -force $choice_file
-    set ::env(ECO_SPEF) $before_spef
-    set ::env(ECO_OFFSET_CHOICE) $choice_file
-    exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) \
-      $flow_dir/eco_offset.tcl >@ stdout 2>@ stderr
-    if {![file exists $choice_file]} {
-      error "eco: the offset trial wrote no $choice_file"
+    set ::offset_trials [dict create]
+    set saved_corners $::env(CORNERS)
+    foreach corner {slow fast} {
+      set choice_file $::env(OBJECTS_DIR)/5_4_eco_offset_$corner.tcl
+      file delete -force $choice_file
+      set ::env(ECO_SPEF) $before_spef
+      set ::env(ECO_OFFSET_CHOICE) $choice_file
+      set ::env(CORNERS) $corner
+      set failed [catch {
+        exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) \
+          $flow_dir/eco_offset.tcl >@ stdout 2>@ stderr
+      } message]
+      set ::env(CORNERS) $saved_corners
+      if {$failed} {
+        error "eco: the offset trial at the $corner corner failed: $message"
+      }
+      if {![file exists $choice_file]} {
+        error "eco: the offset trial wrote no $choice_file"
+      }
+      source $choice_file
     }
-    unset -nocomplain offset_cell
-    source $choice_file
-    if {![info exists offset_cell]} {
-      error "eco: $choice_file names no cell"
+    set offset_cell ""
+    foreach cell [concat none $::env(SDM_ECO_OFFSET_CELLS)] {
+      foreach corner {slow fast} {
+        if {![dict exists $::offset_trials $cell $corner]} {
+          error "eco: the offset trial gave no $corner-corner figure for $cell"
+        }
+      }
+      set trial [dict get $::offset_trials $cell]
+      set cost [offset_cost $trial]
+      puts [format "eco: offset trial %-22s %+.1f ps (slow) %+.1f ps (fast)" $cell \
+        [dict get $trial slow] [dict get $trial fast]]
+      if {$cell eq "none"} {
+        set best_cost [expr {$cost - 0.5}]
+      } elseif {$cost < $best_cost} {
+        set best_cost $cost
+        set offset_cell $cell
+      }
     }
+    puts "eco: offset cell chosen: [expr {$offset_cell eq {} ? {none} : $offset_cell}]"
     if {$offset_cell ne ""} {
       set root [$block findInst $::env(SDM_ECO_OFFSET_ROOT)]
       set dbu [$block getDbUnitsPerMicron]
@@ -735,31 +794,25 @@ timed repair_hold {
 # buffer at the pin, unless their setup slack is under 50 ps. On route 6 the
 # resizer left g_link[2].u_stage.rsp_data[31]/SI at +1.3 ps at FF on the
 # estimates (RSZ-0064, the endpoint unchanged over 150 of its moves), and
-# routing has read hold up to 10 ps worse than those estimates (repair 4:
-# +10.6 ps estimated, +0.5 ps routed); a delay buffer there took it to
-# +11.5 ps in a trial. One pass: in a trial on route 4 with 200 such
-# buffers, the timing update after their parasitics were read stopped on an
-# assertion in the timing graph, so their wires are left to the extraction
-# after routing.
+# one delay buffer (repair 8) took it to +6.2 ps there, of which routing
+# took 6.8 ps (-0.5 ps at sign-off). Hold at the fast corner is judged in a
+# session of that corner alone (fast_hold.tcl), since with both corners
+# loaded the timer reads resistive clock nets too fast at FF (on the tile,
+# 17.7 ps for a branch that sign-off times at 43.0 ps), in up to
+# SDM_ECO_HOLD_PASSES passes. The new nets' parasitics are estimates there;
+# the routed wires are left to the extraction after routing.
+source $flow_dir/fast_hold.tcl
 set hold_cell $::env(HOLD_BUF_CELL)
 set delay_buffers 0
 timed delay_buffers {
-  set pins [dict create]
-  foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max $::env(SDM_ECO_HOLD_FLOOR)] {
-    set pin [get_property $path endpoint]
-    set setup [get_property $pin slack_max]
-    if {[string is double -strict $setup] && $setup < 50} {
-      puts [format "eco: no delay buffer at %s, setup slack %.1f ps" [get_full_name $pin] $setup]
-      continue
-    }
-    dict set pins [get_full_name $pin] $pin
+  # The fast corner's parasitics of the last annotation: extracted, with
+  # estimates for the changed nets.
+  set fast_spef $::env(OBJECTS_DIR)/5_4_eco_merged_fast.spef
+  if {![file exists $fast_spef]} {
+    error "eco: no $fast_spef for the fast-corner hold check"
   }
-  dict for {name pin} $pins {
-    insert_buffer -buffer_cell $hold_cell -load_pins $pin \
-      -buffer_name eco_delay_ -net_name eco_delay_net_
-    puts "eco: delay buffer at $name"
-    incr delay_buffers
-  }
+  set delay_buffers [fast_hold_buffers $::env(SDM_ECO_HOLD_FLOOR) $::env(SDM_ECO_HOLD_PASSES) \
+    $fast_spef $::env(SDM_ECO_SDC) $hold_cell]
 }
 report_eco_timing repaired
 

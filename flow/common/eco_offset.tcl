@@ -1,15 +1,18 @@
 # ============================================================================
-# eco_offset.tcl : delay cell that centres the clock offset between the levels
+# eco_offset.tcl : clock offset between the levels with trial delay cells
 # ============================================================================
-# Run by eco.tcl in a session of its own, on the routed level and its
-# extracted parasitics (ECO_SPEF), before the repair edits anything. It
-# measures the offset of the top's registers to the tiles' port registers at
-# both corners, then puts a trial cell in front of the top's branch root
-# (SDM_ECO_OFFSET_ROOT) and measures each cell of SDM_ECO_OFFSET_CELLS there.
-# It writes the cell that makes the larger of the two corners' offsets
-# smallest, or none when no cell betters the tree as built by 0.5 ps, to
-# ECO_OFFSET_CHOICE as 'set offset_cell NAME'. The trial cell is a database
-# edit of this session only, which the repair's own resizer never sees.
+# Run by eco.tcl in a session of its own for each corner (CORNERS names one),
+# on the routed level and its extracted parasitics (ECO_SPEF), before the
+# repair edits anything. With both corners in one session the timer reads
+# resistive clock nets too fast at FF, so each corner is timed alone, as
+# sign-off times it. The session measures the offset of the top's registers
+# to the tiles' port registers as built, then puts a trial cell in front of
+# the top's branch root (SDM_ECO_OFFSET_ROOT) and measures each cell of
+# SDM_ECO_OFFSET_CELLS there. It writes the figures to ECO_OFFSET_CHOICE as
+# 'dict set ::offset_trials CELL CORNER PS' (CELL 'none' for the tree as
+# built); eco.tcl reads both corners' files and chooses. The trial cell is a
+# database edit of this session only, which the repair's own resizer never
+# sees.
 #
 # The trial cell's own wires get no parasitics here (it stands beside the
 # root, with a pin-to-pin wire of a few um), so its figures are a first
@@ -24,8 +27,12 @@ foreach name {ECO_SPEF ECO_OFFSET_CHOICE SDM_ECO_SDC SDM_ECO_OFFSET_ROOT SDM_ECO
   }
 }
 
+if {[llength $::env(CORNERS)] != 1} {
+  error "eco_offset: corners '$::env(CORNERS)', where one belongs"
+}
 set ::clock_tree_built 1
 load_design 5_3_fillcell.odb 4_cts.sdc
+read_spef $::env(ECO_SPEF)
 read_sdc $::env(SDM_ECO_SDC)
 source [file join [file dirname [info script]] flow_constraints.tcl]
 set_propagated_clock [all_clocks]
@@ -41,8 +48,12 @@ if {$root eq "NULL"} {
   error "eco_offset: no branch root $::env(SDM_ECO_OFFSET_ROOT)"
 }
 
-set base [level_offsets $tile_pins]
-puts [format "eco_offset: as built %+.1f ps (slow) %+.1f ps (fast)" [dict get $base slow] [dict get $base fast]]
+set corner $::env(CORNERS)
+set handle [open $::env(ECO_OFFSET_CHOICE) w]
+puts $handle "# Written by flow/common/eco_offset.tcl at the $corner corner"
+set base [dict get [level_offsets $tile_pins] $corner]
+puts [format "eco_offset: as built %+.1f ps (%s)" $base $corner]
+puts $handle [list dict set ::offset_trials none $corner $base]
 
 # The trial cell takes the root's input net; the root is fed by a net of
 # its own from the trial cell.
@@ -67,26 +78,14 @@ $root_input disconnect
 [$trial findITerm Y] connect $trial_net
 $root_input connect $trial_net
 
-set best [list [expr {[offset_cost $base] - 0.5}] "" $base]
 foreach cell $::env(SDM_ECO_OFFSET_CELLS) {
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} {
     error "eco_offset: no cell $cell"
   }
   $trial swapMaster $master
-  set offsets [level_offsets $tile_pins]
-  puts [format "eco_offset: %-22s %+.1f ps (slow) %+.1f ps (fast)" $cell [dict get $offsets slow] [dict get $offsets fast]]
-  if {[offset_cost $offsets] < [lindex $best 0]} {
-    set best [list [offset_cost $offsets] $cell $offsets]
-  }
+  set offset [dict get [level_offsets $tile_pins] $corner]
+  puts [format "eco_offset: %-22s %+.1f ps (%s)" $cell $offset $corner]
+  puts $handle [list dict set ::offset_trials $cell $corner $offset]
 }
-lassign $best cost cell offsets
-if {$cell eq ""} {
-  puts "eco_offset: no cell betters the tree as built"
-} else {
-  puts [format "eco_offset: chosen %s, %+.1f ps (slow) %+.1f ps (fast)" $cell [dict get $offsets slow] [dict get $offsets fast]]
-}
-set handle [open $::env(ECO_OFFSET_CHOICE) w]
-puts $handle "# Written by flow/common/eco_offset.tcl"
-puts $handle [list set offset_cell $cell]
 close $handle

@@ -31,10 +31,15 @@ proc ::level_offsets {tile_pins} {
       dict lappend top $corner $time
     }
   }
+  # The corners loaded in this session: both in the repair, one in each of
+  # the offset trial's sessions.
+  if {![dict size $top]} {
+    error "level_offsets: no arrival at the top's clk_core registers"
+  }
   set offsets {}
-  foreach corner {slow fast} {
-    if {![dict exists $top $corner] || ![info exists ::tile_latency($corner,port,mean)]} {
-      error "level_offsets: no $corner-corner arrival at the top's registers or tile latency"
+  foreach corner [dict keys $top] {
+    if {![info exists ::tile_latency($corner,port,mean)]} {
+      error "level_offsets: no $corner-corner tile latency"
     }
     set values [dict get $top $corner]
     set top_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
