@@ -799,20 +799,15 @@ timed repair_hold {
 # session of that corner alone (fast_hold.tcl), since with both corners
 # loaded the timer reads resistive clock nets too fast at FF (on the tile,
 # 17.7 ps for a branch that sign-off times at 43.0 ps), in up to
-# SDM_ECO_HOLD_PASSES passes. The new nets' parasitics are estimates there;
-# the routed wires are left to the extraction after routing.
+# SDM_ECO_HOLD_PASSES passes. The changed nets' parasitics are placement
+# estimates there; the routed wires are left to the extraction after
+# routing.
 source $flow_dir/fast_hold.tcl
 set hold_cell $::env(HOLD_BUF_CELL)
 set delay_buffers 0
 timed delay_buffers {
-  # The fast corner's parasitics of the last annotation: extracted, with
-  # estimates for the changed nets.
-  set fast_spef $::env(OBJECTS_DIR)/5_4_eco_merged_fast.spef
-  if {![file exists $fast_spef]} {
-    error "eco: no $fast_spef for the fast-corner hold check"
-  }
   set delay_buffers [fast_hold_buffers $::env(SDM_ECO_HOLD_FLOOR) $::env(SDM_ECO_HOLD_PASSES) \
-    $fast_spef $::env(SDM_ECO_SDC) $hold_cell]
+    $before_spef $::env(SDM_ECO_SDC) $hold_cell]
 }
 report_eco_timing repaired
 
