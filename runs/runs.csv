@@ -69,3 +69,7 @@ sdm_cluster signoff 7 (route 6 with repair 7; clocks: port skew 55.8 ps at FF),2
 sdm_cluster eco 8 repair 8 (route 6: repeaters at clock buffer inputs; not kept),38.4,0.0,-0.6,,0,
 sdm_cluster signoff 8 (route 6 with repair 8; slack: hold -0.5 ps at FF on one scan input),49.9,0.0,-0.5,,0,4243.4
 sdm_tile cts 3 (leaf balance; SRAM clocks on two buffers, trimmed; branch tile-clock-trial, not in the flow),-3.4,-24.3,3.0,,,3796.6
+sdm_tile signoff 3a (tree 3 route; first repair stage: slew 3 pins at SS and hold -1.0 ps at FF; not kept),,,-1.0,,0,
+sdm_tile signoff 3b (tree 3 route; fast-corner hold check on the stale extraction: hold -9.9 ps at FF; not kept),,,-9.9,,0,
+sdm_tile eco 4 (tree 3 route; slew repair and fast-corner hold check; repair stage extraction),11.2,0.0,7.8,,0,
+sdm_tile signoff 3 (tree 3 route with ECO 4),11.2,0.0,3.3,,0,3958.0

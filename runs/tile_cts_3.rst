@@ -162,9 +162,10 @@ Register spread, FF                     46.2                 32.7
 Port registers' mean, SS / FF           264.4 / 186.3        271.2 / 193.5
 ======================================  ===================  ===================
 
-No sign-off was run on this tile and the cluster was not rebuilt on its
-views. The code stands on the branch ``tile-clock-trial`` and is not in the
-flow, whose tile is still route 6 with its repair.
+No sign-off was run on this tile in this run, and the cluster was not
+rebuilt on its views. The code stood on the branch ``tile-clock-trial``; it
+entered the flow at commit 93d0734, and its repair and sign-off are
+recorded in ``runs/tile_eco_4.rst``.
 
 8 Open
 ==============================================================================
