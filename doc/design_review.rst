@@ -97,7 +97,14 @@ been made, so those rows stay open.
        (``cluster_eco_7``), and no cell in front of the top's branch root
        centres the corners, since the smallest adds 17 ps at SS; the
        revision B run misses setup by 17.1 ps at SS on the tiles'
-       store-data inputs (-11.6 ps with repair 7)
+       store-data inputs (-11.6 ps with repair 7); on the tile of the
+       leaf-balanced tree (ports about 7 ps later) the cluster's route 7
+       read -17.1 ps at SS and -26.7 ps at FF before repair, and its repair
+       put the SLVT/LVT buffer that best centres the corners in front of the
+       top's branch root (BUFx4, LVT), which gave +9.1 ps at SS and
+       -13.2 ps at FF flat, since a cell moves SS about twice as far as FF;
+       it also delays the top's launch into the tiles, and revision B's
+       setup at SS fell to -74.1 ps (``cluster_route_7``)
    * - DR-5
      - An eight-entry fabric-to-core FIFO holds write pointer 6 and read
        pointer 4. ``rst_fab_n`` alone cleared the write pointer, so the core

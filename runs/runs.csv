@@ -73,3 +73,7 @@ sdm_tile signoff 3a (tree 3 route; first repair stage: slew 3 pins at SS and hol
 sdm_tile signoff 3b (tree 3 route; fast-corner hold check on the stale extraction: hold -9.9 ps at FF; not kept),,,-9.9,,0,
 sdm_tile eco 4 (tree 3 route; slew repair and fast-corner hold check; repair stage extraction),11.2,0.0,7.8,,0,
 sdm_tile signoff 3 (tree 3 route with ECO 4),11.2,0.0,3.3,,0,3958.0
+sdm_cluster cts 8 (tile of ECO 4 views),114.6,0.0,6.2,,,
+sdm_cluster route 7 (before repair; repair stage extraction),38.1,0.0,-10.9,0,0,
+sdm_cluster eco 9 repair 9 (route 7; offset cell BUFx4_ASAP7_75t_L; 899 fast-corner delay buffers),13.9,0.0,3.8,,0,
+sdm_cluster signoff 9 (route 7 with repair 9),13.3,0.0,1.3,,0,4450.5

@@ -16,36 +16,25 @@ bank-conflict replay, eight 64-bit data banks and two program RAMs.
 
 The RTL is frozen, and both outlines are fixed (specification, section 5.3).
 Both levels are routed to GDS with no router marker, and **both pass
-`signoff run`**: the tile passes all 27 of its checks on route 6 with its
-repair stage (`make tile-final`, record in `runs/tile_eco_3.rst`), and the
-cluster passes all 29 of its checks on route 4 with the fourth version of
-its repair stage on the routed database (`make cluster-final`, sign-off 6,
-record in `runs/cluster_eco_4.rst`). Flat across both levels, insertion
-delay, setup, hold and the clock offset between the levels at SS meet their
-limits, while the skew (137.1 ps at SS, with the SRAM clocks leading by
-design) and the offset at FF (-16.9 ps) do not, and revision B's budgets
-miss setup at SS on the tiles' store-data inputs; these are the project's
-own checks, listed in `signoff/pending`. The trunk reaches the tiles' clock
-pins 35.5 ps apart at SS because its east half extracts at about twice the
-capacitance per um of the west half, from the wiring beside it in the east
-strip; routing the clock nets on M4 and M5 did not change that (route 5, not
-kept, `runs/cluster_route_5.rst`). A rule of double spacing on the trunk's
-nets alone routed clean and brought the pins to 21.2 ps apart, in a trial
-from route 4's tree (`runs/cluster_trunk_rule.rst`) and again in the flow
-(route 6, `runs/cluster_route_6.rst`); but the repair stage routes every
-signal net again with the clock rules lifted, which put signal wires beside
-the trunk once more, spread the pins over 48.9 ps and left hold at FF at
--4.6 ps on tile 0's inputs (`runs/cluster_eco_5.rst`). Route 6 was not
-kept, and the flow builds route 4. Repairs 7 and 8
-on route 6 routed the trunk again to its rule, and the pins stayed 19.5 ps
-apart; repair 7 then failed sign-off's port skew at FF by 0.3 ps behind a
-long wire inside the top's tree, and repair 8 split that wire but left one
-scan input 0.5 ps short of hold at FF (`runs/cluster_eco_7.rst`,
-`runs/cluster_eco_8.rst`), so neither was kept. A trial of the tile's
-clock step, with leaf balancing and SRAM clocks on two buffers, narrowed
-the tile's register spread at SS from 52.6 to 36.0 ps after routing
-(`runs/tile_cts_3.rst`); it is not yet in the flow. The design is **not
-signed off** at all of its targets.
+`signoff run`**: the tile passes all 27 of its checks with its leaf-balanced
+clock tree and its repair stage (`make tile-final`, sign-off 3, record in
+`runs/tile_eco_4.rst`), and the cluster, built on that tile's views, passes
+all 29 of its checks on route 7 with its ninth repair (`make cluster-final`,
+sign-off 9, record in `runs/cluster_route_7.rst`). Both repair stages judge
+hold at the fast corner in an OpenROAD session of that corner alone, since a
+session with both corners loaded read some resistive clock nets at FF 25 ps
+too fast and let a hold miss through to sign-off. Flat across both levels,
+insertion delay, setup, the skew at FF and the clock offset between the
+levels at SS meet their limits, while the skew at SS (141.7 ps, with the
+SRAM clocks leading by design), the offset at FF (-13.2 ps) and hold at FF
+on one top register fed by tile 5 (-3.3 ps) do not, and revision B's
+budgets miss setup at SS on the tiles' store-data inputs (-74.1 ps); these
+are the project's own checks, listed in `signoff/pending`. The offset
+between the levels is centred by a buffer in front of the top's branch
+root, chosen by the repair stage at each corner; since such a cell moves the
+slow corner about twice as far as the fast one, it cannot bring both within
+10 ps, and its delay is taken from the paths from the top into the tiles.
+The design is **not signed off** at all of its targets.
 
 ## Targets and results
 
@@ -54,22 +43,22 @@ measured figures and names the run that gave each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 900 MHz (1.111 ns) | tile setup +5.3 ps (signed off); cluster setup +45.2 ps at SS (outputs), met at every corner (signed off); flat across both levels +18.5 ps (routed, extracted) | runs/tile_eco_3.rst (runs/signoff.csv), runs/cluster_eco_4.rst |
-| Hold at FF | met | tile +6.2 ps at the worst corner (signed off); cluster +2.1 ps (signed off); flat +2.1 ps | runs/tile_eco_3.rst, runs/cluster_eco_4.rst |
-| Fabric clock | 533 MHz (1.876 ns) | met at every corner (signed off) | runs/cluster_eco_4.rst |
-| Clock offset between the levels | top registers within 10 ps of the tiles' port registers | -6.9 ps at SS, -16.9 ps at FF (over; flat, routed) | runs/cluster_eco_4.rst |
-| Tile cells | about 26,000 (first estimate) | 28,665 routed (as counted by the SLVT check, macros aside), 20,690 at synthesis | runs/tile_eco_3.rst |
-| Cluster own cells | about 12,000 (first estimate) | 31,617 routed (as counted by the SLVT check, tiles aside), 19,858 placed | runs/cluster_eco_4.rst, runs/cluster_place_11.rst |
+| Core clock at SS, 5% OCV | 900 MHz (1.111 ns) | tile setup +11.2 ps (signed off); cluster setup +13.3 ps at SS, met at every corner (signed off); flat across both levels +0.9 ps (routed, extracted) | runs/tile_eco_4.rst (runs/signoff.csv), runs/cluster_route_7.rst |
+| Hold at FF | met | tile +3.3 ps at the worst corner (signed off); cluster +1.3 ps (signed off); flat -3.3 ps on g_link[5].u_stage.rsp_data[29]/D (over) | runs/tile_eco_4.rst, runs/cluster_route_7.rst |
+| Fabric clock | 533 MHz (1.876 ns) | met at every corner (signed off) | runs/cluster_route_7.rst |
+| Clock offset between the levels | top registers within 10 ps of the tiles' port registers | +9.1 ps at SS, -13.2 ps at FF (over; flat, routed) | runs/cluster_route_7.rst |
+| Tile cells | about 26,000 (first estimate) | 28,660 routed (as counted by the SLVT check, macros aside), 20,690 at synthesis | runs/tile_eco_4.rst |
+| Cluster own cells | about 12,000 (first estimate) | 34,571 routed (as counted by the SLVT check, tiles aside; 899 of them delay buffers of the repair), 19,858 placed | runs/cluster_route_7.rst, runs/cluster_place_11.rst |
 | Tile utilization | 54% at the floorplan | 54.1% | specification, section 5.3 |
 | Tile outline | about 2:3 portrait | die 123.424 x 182.976 um, core 119.07 x 178.47 um (1.499), fixed | specification, section 5.3 |
 | Cluster outline | about 4:1, channels of at most 10 um | die 805.552 x 211.410 um (3.81:1), 9.2 um channels, 23.2 um south strip, fixed | `make own-outline` |
-| SLVT share | at most 25% of cells | tile 7.5%, cluster 4.6% (routed) | `make own-vt-share` |
+| SLVT share | at most 25% of cells | tile 7.6%, cluster 4.2% (routed) | `make own-vt-share` |
 | Sustained access rate | at least 198 per 100 cycles | 200 (tile and cluster benches) | `make bench` |
-| Insertion delay, skew | at most 590 ps, 100 ps | flat over every clk_core sink, macros included: 565.6 ps and 137.1 ps at SS, 411.0 ps and 103.4 ps at FF (the SRAM clocks lead by design; the trunk's pins 35.5 ps apart) | `make own-clock-tree`, runs/cluster_eco_4.rst |
-| Static IR drop | 2% per rail (0.6% tile, 1.4% top) | tile VDD 0.50%, VSS 0.58%; cluster VDD 0.94%, VSS 0.89% | runs/tile_eco_3.rst, runs/cluster_eco_4.rst |
-| Power | none | tile 51.9 mW at TT on the workload; cluster 318.6 mW (each tile counted at its own 51.9 mW) | runs/tile_eco_3.rst, runs/cluster_eco_4.rst |
-| DRC, LVS | clean | tile DRC clean on the 50 of 247 windows that the command sampled, LVS clean; cluster DRC clean on the 357 of 1,782 windows that the command sampled, LVS clean; no router marker at either level | runs/tile_eco_3.rst, runs/cluster_eco_4.rst |
-| Revision B budgets | execution 720 ps, fabric 940 ps | flat, both routed levels: setup -17.1 ps at SS on the tiles' store-data inputs, +162.9 ps at FF | `make own-revision-b`, runs/cluster_eco_4.rst |
+| Insertion delay, skew | at most 590 ps, 100 ps | flat over every clk_core sink, macros included: 567.7 ps and 141.7 ps at SS (over), 398.2 ps and 91.1 ps at FF (the SRAM clocks lead by design) | `make own-clock-tree`, runs/cluster_route_7.rst |
+| Static IR drop | 2% per rail (0.6% tile, 1.4% top) | tile VDD 0.51%, VSS 0.59%; cluster VDD 0.94%, VSS 0.89% | runs/tile_eco_4.rst, runs/cluster_route_7.rst |
+| Power | none | tile 52.0 mW at TT on the workload; cluster 319.3 mW (each tile counted at its own 52.0 mW) | runs/tile_eco_4.rst, runs/cluster_route_7.rst |
+| DRC, LVS | clean | tile DRC clean on the 50 of 247 windows that the command sampled, LVS clean; cluster DRC clean on the 357 of 1,782 windows that the command sampled, LVS clean; no router marker at either level | runs/tile_eco_4.rst, runs/cluster_route_7.rst |
+| Revision B budgets | execution 720 ps, fabric 940 ps | flat, both routed levels: setup -74.1 ps at SS on the tiles' store-data inputs, +138.5 ps at FF | `make own-revision-b`, runs/cluster_route_7.rst |
 
 ## Use
 
