@@ -63,6 +63,18 @@ set_clock_latency -source 0 [all_clocks]
 set lib_file $output_dir/sdm_tile_$view.lib
 write_timing_model -library_name sdm_tile_$view $lib_file
 
+# Derated check margins and the hold view's earliest outputs (view_timing.tcl).
+# The reset's arc stays as the model wrote it: the tile bounds its release by
+# a maximum delay without clock latency and gives it no hold check.
+source [file join [file dirname [info script]] view_timing.tcl]
+set keep {rst_core_n}
+view_arc_timing $output_dir/sdm_tile_$view.arcs.tsv $view $views_sdc $keep
+set patch_args [list $lib_file $output_dir/sdm_tile_$view.arcs.tsv]
+foreach pin $keep {
+  lappend patch_args --keep $pin
+}
+puts [exec python3 [file join [file dirname [info script]] view_patch.py] {*}$patch_args 2>@1]
+
 # ----------------------------------------------------------------------------
 # Clock pin before the tile's tree
 # ----------------------------------------------------------------------------
