@@ -39,6 +39,7 @@ function_checks() {
       --out build/signoff/$level.ci
   done
   step xcheck make xcheck
+  step "view patch" bash scripts/test_view_patch.sh
 }
 
 # ----------------------------------------------------------------------------

@@ -58,7 +58,9 @@ if {[info exists ::env(TILE_SPEF)] && $::env(TILE_SPEF) ne ""} {
 }
 
 # The cluster adds its own clock arrival at the tile pin, so the source
-# latency is left out of the model.
+# latency is left out of the model; the pin gets the slew of the cluster's
+# tap buffer (views_sdc.tcl).
+set_input_transition [tile_clock_pin_slew $view] [get_ports clk_core]
 set_clock_latency -source 0 [all_clocks]
 set lib_file $output_dir/sdm_tile_$view.lib
 write_timing_model -library_name sdm_tile_$view $lib_file

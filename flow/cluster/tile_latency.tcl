@@ -33,10 +33,9 @@ read_db $tile_odb
 read_sdc [write_views_sdc $tile_sdc $output_dir/sdm_tile_latency_$view.sdc]
 set_propagated_clock [all_clocks]
 
-# The cluster's tap buffer gave the tile's clock pin 18.5 ps of slew at SS
-# and 12.2 ps at FF on route 2, which puts the port registers 2.8 ps and
-# 1.2 ps later than an ideal edge.
-set_input_transition [dict get {slow 18.5 fast 12.2} $view] [get_ports clk_core]
+# The slew of the cluster's tap buffer at the tile's clock pin
+# (views_sdc.tcl), which puts the port registers later than an ideal edge.
+set_input_transition [tile_clock_pin_slew $view] [get_ports clk_core]
 
 # Clock wires on M5, as the tile's own flow estimates them. The platform's
 # clock default (51 ohm/um) reads the tile's port registers 34 ps later at
