@@ -1153,6 +1153,72 @@ timed detailed_route {
     puts "eco: router stopped on [llength $pins] pins without access, [dict size $freed] more nets to route"
   }
 }
+
+# Markers left by the router
+# A repair of route 7 with a fast-corner floor of 16 ps (487 delay buffers)
+# still held 5 markers after 33 passes, and the router does not move a net
+# that keeps its wires in its first passes. The nets that a marker names,
+# and those with wiring on M1 to M3 within reach of it, therefore lose
+# their wires, and the router runs again on them, twice at most. A marker
+# that names no net found in the database fails the stage.
+proc marker_boxes_and_nets {report dbu reach_x reach_y} {
+  set block [ord::get_db_block]
+  set boxes {}
+  set nets {}
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  foreach chunk [lrange [split [string map [list "violation type" "\x01"] $text] "\x01"] 1 end] {
+    if {![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} \
+            $chunk -> x0 y0 x1 y1]} {
+      error "eco: no box in the router marker: [string trim $chunk]"
+    }
+    lappend boxes [list [expr {round($x0 * $dbu) - $reach_x}] [expr {round($y0 * $dbu) - $reach_y}] \
+      [expr {round($x1 * $dbu) + $reach_x}] [expr {round($y1 * $dbu) + $reach_y}]]
+    foreach {- name} [regexp -all -inline {net:(\S+)} $chunk] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: router marker names net $name, which the database does not hold"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [list $boxes $nets]
+}
+
+set marker_reroutes 0
+timed marker_reroute {
+  for {set round 1} {$round <= 2} {incr round} {
+    if {![file exists $drc_report]} {
+      break
+    }
+    set handle [open $drc_report]
+    set count [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+    if {$count == 0} {
+      break
+    }
+    lassign [marker_boxes_and_nets $drc_report [$block getDbUnitsPerMicron] $reach_x $reach_y] boxes freed
+    set freed [dict merge $freed [nets_across $boxes {}]]
+    dict for {name net} $freed {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    incr marker_reroutes [dict size $freed]
+    puts "eco: $count router markers, round $round: [dict size $freed] nets routed again"
+    file delete -force {*}[glob -nocomplain $drc_report*]
+    if {[catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 {*}$route_args} message]} {
+      error "eco: detailed route stopped in marker round $round: $message"
+    }
+  }
+}
 dict for {net rule} $lifted {
   $net setNonDefaultRule $rule
 }
