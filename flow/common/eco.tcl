@@ -1056,12 +1056,17 @@ timed neighbour_nets {
   }
 }
 
-dict for {name net} $dirty {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# Removes the wiring of each net of a dict of name and net
+proc destroy_wires {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
+
+destroy_wires $dirty
 puts "eco: [dict size $dirty] nets to route ($changed_nets changed, $neighbours [expr {$::env(SDM_ECO_FULL_REROUTE) ? {routed again in full} : {beside the changed cells}}])"
 
 timed global_route {
@@ -1143,12 +1148,7 @@ timed detailed_route {
       }
     }
     set freed [dict merge $freed [nets_across $boxes {}]]
-    dict for {name net} $freed {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
+    destroy_wires $freed
     incr access_reroutes [dict size $freed]
     puts "eco: router stopped on [llength $pins] pins without access, [dict size $freed] more nets to route"
   }
@@ -1205,12 +1205,7 @@ timed marker_reroute {
     }
     lassign [marker_boxes_and_nets $drc_report [$block getDbUnitsPerMicron] $reach_x $reach_y] boxes freed
     set freed [dict merge $freed [nets_across $boxes {}]]
-    dict for {name net} $freed {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
+    destroy_wires $freed
     incr marker_reroutes [dict size $freed]
     puts "eco: $count router markers, round $round: [dict size $freed] nets routed again"
     file delete -force {*}[glob -nocomplain $drc_report*]
