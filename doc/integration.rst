@@ -37,7 +37,18 @@ its own registers to the tiles' port registers with the latencies that
 ``make tile-views`` writes beside the views (``sdm_tile_latency_slow.tcl``
 and ``sdm_tile_latency_fast.tcl``). These are measured from the same SDC,
 from the tile's clock pin, since the cluster's tap buffer and not the SDC's
-driving cell drives that pin.
+driving cell drives that pin; the pin is given the slew of that buffer.
+
+``write_timing_model`` measures without the tile's derates and keeps only
+the latest arrival of each clocked output. In each view's session the
+project therefore measures again with the derates in place, and writes each
+input's setup and hold margin and each output's arrival into the view: the
+latest arrival in the slow and typical views, the earliest in the fast
+view, which is the view for hold (``flow/cluster/view_timing.tcl``,
+``flow/cluster/view_patch.py``; record ``runs/tile_views_derated.rst``).
+A cluster timed with the fast view therefore reads setup at FF, and one
+timed with the typical view reads hold at TT, optimistically by up to the
+spread between a tile output's latest and earliest path.
 
 2 Pins
 ==============================================================================
