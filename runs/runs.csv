@@ -79,3 +79,7 @@ sdm_cluster eco 9 repair 9 (route 7; offset cell BUFx4_ASAP7_75t_L; 899 fast-cor
 sdm_cluster signoff 9 (route 7 with repair 9),13.3,0.0,1.3,,0,4450.5
 sdm_cluster eco 10 repair 10 (route 7; top branch root moved 54 um west; 230 fast-corner delay buffers; repair stage extraction),14.2,0.0,1.5,,0,
 sdm_cluster signoff 10 (route 7 with repair 10),13.5,0.0,0.3,,0,4405.2
+sdm_tile signoff 4 (rebuilt from an empty build folder; figures as sign-off 3),11.2,0.0,3.3,,0,3958.0
+sdm_cluster cts 9 (derated views of the rebuilt tile),29.6,0.0,1.0,,,4039.1
+sdm_cluster grt 9 (derated views; after its hold repair),-4.0,-4.0,-14.8,0,,4411.9
+sdm_tile cts trial (SRAM clocks 35 ps early; scratch copy at 7 threads; not in the flow),-2.1,-3.8,7.8,,,

@@ -15,25 +15,34 @@ bank-conflict replay, eight 64-bit data banks and two program RAMs.
 ![Routed cluster, M1 to M6](runs/sdm_cluster_routed.png)
 
 The RTL is frozen, and both outlines are fixed (specification, section 5.3).
-Both levels are routed to GDS with no router marker, and **both pass
-`signoff run`**: the tile passes all 27 of its checks with its leaf-balanced
-clock tree and its repair stage (`make tile-final`, sign-off 3, record in
-`runs/tile_eco_4.rst`), and the cluster, built on that tile's views, passes
-all 29 of its checks on route 7 with its tenth repair (`make cluster-final`,
-sign-off 10, record in `runs/cluster_eco_10.rst`). Both repair stages judge
-hold at the fast corner in an OpenROAD session of that corner alone, since a
-session with both corners loaded read some resistive clock nets at FF 25 ps
-too fast and let a hold miss through to sign-off. Flat across both levels,
-insertion delay, setup, the skew at FF and the clock offset between the
-levels at both corners meet their limits, while the skew at SS (141.9 ps,
-with the SRAM clocks leading by design) and hold at FF on two top registers
-fed by tile 5 (-3.0 ps) do not, and revision B's budgets miss setup at SS on
-the tiles' store-data inputs (-74.6 ps); these are the project's own
-checks, listed in `signoff/pending`. The offset between the levels is
-centred by moving the top's branch root 54 um west along the south strip,
-since the wire that this adds delays both corners alike, where a buffer in
-front of the root had moved the slow corner about twice as far as the fast
-one (`runs/cluster_root_shift.rst`).
+The tile is routed to GDS with no router marker and **passes all 27 of its
+`signoff run` checks** with its leaf-balanced clock tree and its repair
+stage (`make tile-final`, sign-off 3, record in `runs/tile_eco_4.rst`);
+built again from an empty build folder it gave the same figures (sign-off
+4, `runs/cluster_eco_11.rst`). The tile's Liberty views now carry the
+tile's derated check margins and, in the fast view, the earliest output
+arrivals (`runs/tile_views_derated.rst`): the views as `write_timing_model`
+writes them had let the cluster read hold at FF about 9 ps better than flat
+timing does. The cluster's last sign-off, **sign-off 10, passed all 29
+checks** on route 7 with its tenth repair (`runs/cluster_eco_10.rst`), but
+on the earlier views. The cluster built again on the derated views (route
+8) routed globally with no overflow, and its detailed route and repair had
+not finished when the last run ended, so the cluster at this revision has no
+sign-off of its own (`runs/cluster_eco_11.rst`). Both repair stages judge
+hold at the fast corner in an OpenROAD session of that corner alone, since
+a session with both corners loaded read some resistive clock nets at FF
+25 ps too fast and let a hold miss through to sign-off. Flat across both
+levels of sign-off 10's databases, insertion delay, setup, the skew at FF
+and the clock offset between the levels at both corners meet their limits,
+while the skew at SS (141.9 ps, with the SRAM clocks leading by design) and
+hold at FF on two top registers fed by tile 5 (-3.0 ps) do not, and
+revision B's budgets miss setup at SS on the tiles' store-data inputs
+(-74.6 ps); these are the project's own checks, listed in
+`signoff/pending`. The offset between the levels is centred by moving the
+top's branch root 54 um west along the south strip, since the wire that
+this adds delays both corners alike, where a buffer in front of the root
+had moved the slow corner about twice as far as the fast one
+(`runs/cluster_root_shift.rst`).
 The design is **not signed off** at all of its targets.
 
 ## Targets and results
@@ -43,8 +52,8 @@ measured figures and names the run that gave each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 900 MHz (1.111 ns) | tile setup +11.2 ps (signed off); cluster setup +13.5 ps at SS, met at every corner (signed off); flat across both levels +0.4 ps (routed, extracted) | runs/tile_eco_4.rst (runs/signoff.csv), runs/cluster_eco_10.rst |
-| Hold at FF | met | tile +3.3 ps at the worst corner (signed off); cluster +0.3 ps (signed off); flat -3.0 ps on g_link[5].u_stage.rsp_data[17]/D (over) | runs/tile_eco_4.rst, runs/cluster_eco_10.rst, runs/own_flat_stitched.rst |
+| Core clock at SS, 5% OCV | 900 MHz (1.111 ns) | tile setup +11.2 ps (signed off); cluster setup +13.5 ps at SS, met at every corner (sign-off 10, on the earlier tile views); with the derated views on the same database -1.9 ps at SS (own timing); flat across both levels +0.4 ps (routed, extracted) | runs/tile_eco_4.rst (runs/signoff.csv), runs/cluster_eco_10.rst, runs/tile_views_derated.rst |
+| Hold at FF | met | tile +3.3 ps at the worst corner (signed off); cluster +0.3 ps (sign-off 10, on the earlier tile views); with the derated views on the same database -3.7 ps (own timing); flat -3.0 ps on g_link[5].u_stage.rsp_data[17]/D (over) | runs/tile_eco_4.rst, runs/cluster_eco_10.rst, runs/own_flat_stitched.rst, runs/tile_views_derated.rst |
 | Fabric clock | 533 MHz (1.876 ns) | met at every corner (signed off) | runs/cluster_eco_10.rst |
 | Clock offset between the levels | top registers within 10 ps of the tiles' port registers | +6.6 ps at SS, -5.1 ps at FF (flat, routed) | runs/cluster_eco_10.rst, runs/cluster_root_shift.rst |
 | Tile cells | about 26,000 (first estimate) | 28,660 routed (as counted by the SLVT check, macros aside), 20,690 at synthesis | runs/tile_eco_4.rst |
