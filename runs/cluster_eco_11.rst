@@ -21,7 +21,7 @@ Tile sign-off 4 (beside the cluster)                   4        9 min
 Cluster synthesis to placement                         4        12 min
 Cluster tree (with its report)                         8        12 min
 Cluster global route and its hold repair               8        35 min
-Cluster detailed route                                 8        over 100 min,
+Cluster detailed route                                 8        over 130 min,
                                                                 unfinished
 Cluster repair 11, fill, final report and GDS          8        not run
 Cluster sign-off 11, own checks and revision B         8, 1     not run
@@ -53,8 +53,10 @@ at its fixed thread count.
    global route:  no overflow; 4,964 hold buffers to a 20 ps margin;
                   setup -4.0 ps at SS (TNS -4.0 ps), hold -14.8 ps at FF
                   (TNS -226.3 ps) after its repair
-   detailed route: 84 markers after the 7th pass (2,955 after the 2nd),
-                  375,455 um of wire; still running when the run ended
+   detailed route: markers after passes 0 to 7: 13,245, 2,955, 2,463,
+                  456, 207, 108, 84, 61; 375,455 um of wire after pass 6;
+                  pass 7, the first on guide tiles, ran about 45 minutes
+                  on one thread; still running when the run ended
 
 The views ask about 12.7 ps more hold of each tile input at FF and give
 tile outputs about 13 ps earlier at FF, and the slack left for setup at
