@@ -5,9 +5,11 @@ Cluster on the derated tile views: route 8, repair 11, sign-off 11
 1 Run
 ==============================================================================
 
-Every level was built again from an empty build folder, at the commit that
-follows the derated views (runs/tile_views_derated.rst) and the repair
-stage's second routing of nets at router markers. The steps of ``make
+Every level was built again from an empty build folder with the flow of
+the derated views (runs/tile_views_derated.rst). The repair stage's second
+routing of nets at router markers came in after the tile's repair had run
+and before the cluster reached its repair; with no marker left, the tile's
+repair does not use it. The steps of ``make
 signoff`` were run one by one, with the tile's sign-off beside the
 cluster's synthesis, and the cluster's placement first tried beside the
 tile's route on views of the placed tile:
