@@ -40,12 +40,15 @@ export PRE_CTS_TCL            = $(CLUSTER_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 
-# Repair at global route reads the estimates, which put the tile about
-# 15 ps too well at FF for hold and about 10 ps too well at SS for setup
-# (-10.1 ps in the cluster's router on route 1). The repair there keeps that
-# much more margin. A hold margin of 30 ps found 7,452 endpoints below it
-# and took about 1.5 buffers each.
-export SDM_GRT_HOLD_MARGIN    = 20
+# Repair at global route keeps more setup margin than the tree's: the
+# estimates read the top about 10 ps too well at SS (-10.1 ps in the
+# cluster's router on route 1). Its hold margin is the tree's. It was 20 ps
+# while the tile's views read hold about 15 ps too well at FF; the derated
+# views read it 0.7 ps too badly (runs/tile_views_derated.rst), and on them
+# the 20 ps margin put 4,964 hold buffers in at global route (route 8), 1,400
+# of them on scan inputs in one 40 x 23 um corner of the south strip, where
+# the detailed router then spent an hour on one worker.
+export SDM_GRT_HOLD_MARGIN    = 10
 export SDM_GRT_SETUP_MARGIN   = 15
 
 # Route 1 broke the 0.32 ns slew limit on 305 pins at SS after extraction,

@@ -824,10 +824,19 @@ timed repair_setup {
 # The own clock buffers are edits outside the resizer, which leave its
 # parasitics marked invalid, and the hold repair then stops with EST-0104
 # unless they are estimated again.
+# The buffer limit (RSZ-0060) ends this repair with a message, and the
+# endpoints left go to the fast-corner stage below, which judges them alone.
+set hold_stopped 0
 timed repair_hold {
   annotate {before hold repair}
-  repair_timing -hold -hold_margin $::env(SDM_ECO_HOLD_MARGIN) -max_passes 20 \
-    -max_buffer_percent 1 -verbose
+  if {[catch {repair_timing -hold -hold_margin $::env(SDM_ECO_HOLD_MARGIN) -max_passes 20 \
+                -max_buffer_percent 1 -verbose} message]} {
+    if {![string match "*RSZ-0060*" $message]} {
+      error $message
+    }
+    puts "eco: hold repair stopped at the buffer limit: $message"
+    set hold_stopped 1
+  }
 }
 
 # Endpoints that the resizer left below SDM_ECO_HOLD_FLOOR ps get a delay
