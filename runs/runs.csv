@@ -81,5 +81,8 @@ sdm_cluster eco 10 repair 10 (route 7; top branch root moved 54 um west; 230 fas
 sdm_cluster signoff 10 (route 7 with repair 10),13.5,0.0,0.3,,0,4405.2
 sdm_tile signoff 4 (rebuilt from an empty build folder; figures as sign-off 3),11.2,0.0,3.3,,0,3958.0
 sdm_cluster cts 9 (derated views of the rebuilt tile),29.6,0.0,1.0,,,4039.1
-sdm_cluster grt 9 (derated views; after its hold repair),-4.0,-4.0,-14.8,0,,4411.9
+sdm_cluster grt 9 (derated views; route 8; 20 ps hold margin; after its hold repair),-4.0,-4.0,-14.8,0,,4411.9
 sdm_tile cts trial (SRAM clocks 35 ps early; scratch copy at 7 threads; not in the flow),-2.1,-3.8,7.8,,,
+sdm_cluster grt 10 (derated views; route 9; 10 ps hold margin; after its hold repair),40.9,0.0,-3.9,0,,4110.1
+sdm_cluster repair 11 (route 9; repair stage's own extraction after its reroute),-12.0,-28.9,-6.1,,0,
+sdm_tile signoff trial (SRAM clocks 35 ps early; scratch checkout at 8 threads; not in the flow),1.2,0.0,3.2,,0,3959.5

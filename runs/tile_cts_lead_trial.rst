@@ -42,3 +42,46 @@ the flat skew at SS needs. The register spread grew by 3.2 ps, since the
 SRAMs' taps moved to other tree nets. Not judged: routing, extraction,
 hold at the SRAM inputs after routing, and the sign-off of a tile so
 built; the trial stopped at the tree.
+
+3 Routed and signed off
+==============================================================================
+
+The same change then ran through the whole tile flow in a scratch checkout
+of its own (``make tile-final`` at the flow's 8 threads, beside the
+cluster's route 9), and ``signoff run signoff/sdm_tile.toml`` on it, which
+the project did not record. The cluster was not built on this tile, so its
+flat skew was not measured with it.
+
+=========================================  ===============  ===============
+Figure (sign-off)                          Sign-off 4       Trial (35 ps)
+                                           (50 ps)
+=========================================  ===============  ===============
+Verdict                                    PASS, 27 checks  PASS, 27 checks
+Setup WNS SS / TT / FF (ps)                +11.2 / +57.5 /  +1.2 / +53.5 /
+                                           +80.2            +75.6
+Hold WNS SS / TT / FF (ps)                 +33.9 / +18.7 /  +35.6 / +19.8 /
+                                           +3.3             +3.2
+Register clock skew (sign-off, ps)         35.4             31.1
+Clock latency at SS (ps)                   298.0            294.4
+Port skew (ps)                             17.3             14.3
+IR drop, worst rail (limit 0.6%)           0.59%            0.56%
+Power at TT on the workload                51.99 mW         52.03 mW
+Cell area                                  3,958.0 um2      3,959.5 um2
+Placed cells                               28,660           28,677
+=========================================  ===============  ===============
+
+The trial passes sign-off with 1.2 ps of setup at SS, on the input
+``ex_st1_data[11]`` into ``u_xbar.g_store[1].u_data.q[11]``, where the
+flow's tile has 11.2 ps: the port budgets count from the registers' mean
+arrival, which the smaller lead moved. Hold at FF is unchanged (+3.2 ps on
+``ex_st0_data[24]``). The SRAM inputs' hold after routing was not read
+apart; sign-off's hold passes at every corner.
+
+4 Open
+==============================================================================
+
+* The lead enters the flow with a cluster built on such a tile, since any
+  change of the tile runs the whole cluster again, and with the top's own
+  tree changes that the flat skew also needs (runs/cluster_eco_11.rst).
+* The 10 ps of setup lost at SS on the store-data inputs also bears on
+  revision B, which already misses on those inputs.

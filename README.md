@@ -19,30 +19,18 @@ The tile is routed to GDS with no router marker and **passes all 27 of its
 `signoff run` checks** with its leaf-balanced clock tree and its repair
 stage (`make tile-final`, sign-off 3, record in `runs/tile_eco_4.rst`);
 built again from an empty build folder it gave the same figures (sign-off
-4, `runs/cluster_eco_11.rst`). The tile's Liberty views now carry the
-tile's derated check margins and, in the fast view, the earliest output
-arrivals (`runs/tile_views_derated.rst`): the views as `write_timing_model`
-writes them had let the cluster read hold at FF about 9 ps better than flat
-timing does. The cluster's last sign-off, **sign-off 10, passed all 29
-checks** on route 7 with its tenth repair (`runs/cluster_eco_10.rst`), but
-on the earlier views. The cluster built again on the derated views (route
-8) routed globally with no overflow, and its detailed route and repair had
-not finished when the last run ended, so the cluster at this revision has no
-sign-off of its own (`runs/cluster_eco_11.rst`). Both repair stages judge
-hold at the fast corner in an OpenROAD session of that corner alone, since
-a session with both corners loaded read some resistive clock nets at FF
-25 ps too fast and let a hold miss through to sign-off. Flat across both
-levels of sign-off 10's databases, insertion delay, setup, the skew at FF
-and the clock offset between the levels at both corners meet their limits,
-while the skew at SS (141.9 ps, with the SRAM clocks leading by design) and
-hold at FF on two top registers fed by tile 5 (-3.0 ps) do not, and
-revision B's budgets miss setup at SS on the tiles' store-data inputs
-(-74.6 ps); these are the project's own checks, listed in
-`signoff/pending`. The offset between the levels is centred by moving the
-top's branch root 54 um west along the south strip, since the wire that
-this adds delays both corners alike, where a buffer in front of the root
-had moved the slow corner about twice as far as the fast one
-(`runs/cluster_root_shift.rst`).
+4, `runs/cluster_eco_11.rst`). The tile's Liberty views carry the tile's
+derated check margins and, in the fast view, the earliest output arrivals
+(`runs/tile_views_derated.rst`): the views as `write_timing_model` writes
+them had let the cluster read hold at FF about 9 ps better than flat timing
+does. The cluster built on the derated views (route 9 with repair 11, flow of b1695c5, `runs/cluster_eco_11.rst`) routes to GDS with no router marker, and its sign-off 11 fails 2 of its checks: setup at SS by 12.0 ps on 11 endpoints (the enable of `g_link[0]`'s request clock gate, and store-data inputs of tiles 3 and 4), hold at FF by 8.7 ps on 30 endpoints (`g_link[5]` registers fed by tile 5's response outputs), and port skew at FF (61.1 ps against 55.6 ps, a router register behind the repair's clock repeaters). Its last passing sign-off, sign-off 10, was on the earlier views (`runs/cluster_eco_10.rst`). Both repair stages judge hold at the fast corner
+in an OpenROAD session of that corner alone, since a session with both
+corners loaded read some resistive clock nets at FF 25 ps too fast and let
+a hold miss through to sign-off. Flat across both levels of sign-off 10's databases, insertion delay, setup, the skew at FF and the clock offset between the levels at both corners met their limits, while the skew at SS (141.9 ps, with the SRAM clocks leading by design) and hold at FF on two top registers fed by tile 5 (-3.0 ps) did not, and revision B's budgets missed setup at SS on the tiles' store-data inputs (-74.6 ps); these are the project's own checks, listed in `signoff/pending`, and on route 9 with repair 11 the flat clock tree reads insertion 593.4 ps at SS (over 590 ps) and skew 143.6 ps at SS and 141.8 ps at FF (over), and revision B setup -63.9 ps at SS with a 20.0 ps offset between the levels at SS (`runs/cluster_eco_11.rst`). The offset between the
+levels is centred by moving the top's branch root 54 um west along the
+south strip, since the wire that this adds delays both corners alike,
+where a buffer in front of the root had moved the slow corner about twice
+as far as the fast one (`runs/cluster_root_shift.rst`).
 The design is **not signed off** at all of its targets.
 
 ## Targets and results
@@ -52,8 +40,8 @@ measured figures and names the run that gave each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 900 MHz (1.111 ns) | tile setup +11.2 ps (signed off); cluster setup +13.5 ps at SS, met at every corner (sign-off 10, on the earlier tile views); with the derated views on the same database -1.9 ps at SS (own timing); flat across both levels +0.4 ps (routed, extracted) | runs/tile_eco_4.rst (runs/signoff.csv), runs/cluster_eco_10.rst, runs/tile_views_derated.rst |
-| Hold at FF | met | tile +3.3 ps at the worst corner (signed off); cluster +0.3 ps (sign-off 10, on the earlier tile views); with the derated views on the same database -3.7 ps (own timing); flat -3.0 ps on g_link[5].u_stage.rsp_data[17]/D (over) | runs/tile_eco_4.rst, runs/cluster_eco_10.rst, runs/own_flat_stitched.rst, runs/tile_views_derated.rst |
+| Core clock at SS, 5% OCV | 900 MHz (1.111 ns) | tile setup +11.2 ps (signed off); cluster on the derated views -12.0 ps at SS on 11 endpoints (sign-off 11, route 9 with repair 11, over); sign-off 10 on the earlier views +13.5 ps; flat across both levels of sign-off 10 +0.4 ps (routed, extracted) | runs/tile_eco_4.rst (runs/signoff.csv), runs/cluster_eco_11.rst, runs/cluster_eco_10.rst |
+| Hold at FF | met | tile +3.3 ps at the worst corner (signed off); cluster on the derated views -8.7 ps on 30 g_link[5] registers fed by tile 5 (sign-off 11, over); sign-off 10 on the earlier views +0.3 ps; flat on sign-off 10's databases -3.0 ps (over) | runs/tile_eco_4.rst, runs/cluster_eco_11.rst, runs/cluster_eco_10.rst, runs/own_flat_stitched.rst |
 | Fabric clock | 533 MHz (1.876 ns) | met at every corner (signed off) | runs/cluster_eco_10.rst |
 | Clock offset between the levels | top registers within 10 ps of the tiles' port registers | +6.6 ps at SS, -5.1 ps at FF (flat, routed) | runs/cluster_eco_10.rst, runs/cluster_root_shift.rst |
 | Tile cells | about 26,000 (first estimate) | 28,660 routed (as counted by the SLVT check, macros aside), 20,690 at synthesis | runs/tile_eco_4.rst |
@@ -63,10 +51,10 @@ measured figures and names the run that gave each.
 | Cluster outline | about 4:1, channels of at most 10 um | die 805.552 x 211.410 um (3.81:1), 9.2 um channels, 23.2 um south strip, fixed | `make own-outline` |
 | SLVT share | at most 25% of cells | tile 7.6%, cluster 4.3% (routed) | `make own-vt-share` |
 | Sustained access rate | at least 198 per 100 cycles | 200 (tile and cluster benches) | `make bench` |
-| Insertion delay, skew | at most 590 ps, 100 ps | flat over every clk_core sink, macros included: 586.6 ps and 141.9 ps at SS (skew over), 408.2 ps and 96.9 ps at FF (the SRAM clocks lead by design) | `make own-clock-tree`, runs/cluster_eco_10.rst |
-| Static IR drop | 2% per rail (0.6% tile, 1.4% top) | tile VDD 0.51%, VSS 0.59%; cluster VDD 0.94%, VSS 0.89% | runs/tile_eco_4.rst, runs/cluster_eco_10.rst |
+| Insertion delay, skew | at most 590 ps, 100 ps | flat over every clk_core sink of sign-off 10's databases, macros included: 586.6 ps and 141.9 ps at SS (skew over), 408.2 ps and 96.9 ps at FF (the SRAM clocks lead by design); sign-off 11's port skew at FF 61.1 ps against 55.6 ps (over) | `make own-clock-tree`, runs/cluster_eco_10.rst, runs/cluster_eco_11.rst |
+| Static IR drop | 2% per rail (0.6% tile, 1.4% top) | tile VDD 0.51%, VSS 0.59%; cluster VDD 0.94%, VSS 0.89% (sign-offs 10 and 11) | runs/tile_eco_4.rst, runs/cluster_eco_10.rst, runs/cluster_eco_11.rst |
 | Power | none | tile 52.0 mW at TT on the workload; cluster 319.3 mW (each tile counted at its own 52.0 mW) | runs/tile_eco_4.rst, runs/cluster_eco_10.rst |
-| DRC, LVS | clean | tile DRC clean on the 50 of 247 windows that the command sampled, LVS clean; cluster DRC clean on the 357 of 1,782 windows that the command sampled, LVS clean; no router marker at either level | runs/tile_eco_4.rst, runs/cluster_eco_10.rst |
+| DRC, LVS | clean | tile DRC clean on the 50 of 247 windows that the command sampled, LVS clean; cluster (sign-off 10) DRC clean on the 357 of 1,782 windows that the command sampled, LVS clean; sign-off 11 LVS clean, its DRC unfinished at the stop; no router marker at either level | runs/tile_eco_4.rst, runs/cluster_eco_10.rst, runs/cluster_eco_11.rst |
 | Revision B budgets | execution 720 ps, fabric 940 ps | flat, both routed levels: setup -74.6 ps at SS on the tiles' store-data inputs, +137.7 ps at FF | `make own-revision-b`, runs/cluster_eco_10.rst |
 
 ## Use
