@@ -35,8 +35,7 @@ Route 9: global route and its hold repair              8        10 min
 Route 9: detailed route                                8        93 min
 Repair 11 (first run, stopped at RSZ-0060)            8        9 min
 Repair 11, fill, final report and GDS                  8        131 min
-Cluster sign-off 11                                    8        over 27 min,
-                                                                DRC unfinished
+Cluster sign-off 11                                    8        50 min
 Own checks and revision B, side by side                1 each   10.5 min (revision B)
 =====================================================  =======  ===============
 
@@ -141,11 +140,14 @@ at FF (TNS -127.3 ps), on the tile 5 response inputs of ``g_link[5]``
 5 Sign-off 11
 ==============================================================================
 
-``signoff run signoff/sdm_cluster.toml --record`` on route 9 with repair 11.
-Its DRC check, on 357 sampled windows, had not finished when the run had to
-stop (about 85 windows done after 15 minutes, on three workers), so
-sign-off 11 has no verdict and no record; the other 28 checks had ended,
-26 passing and 2 failing:
+``signoff run signoff/sdm_cluster.toml --record`` on route 9 with repair 11
+(50 minutes, most of it the DRC of 357 sampled windows on three workers,
+beside the own checks):
+
+.. code-block:: text
+
+   SIGNOFF FAIL sdm_cluster (not signed off): 27 passed; failed: slack,
+   clocks; not applicable: frozen, antenna, rebuilt, faults, record
 
 ::
 
@@ -166,8 +168,8 @@ Figure                                 Sign-off 10           Sign-off 11
                                        (route 7, repair 10,  (route 9, repair 11,
                                        earlier views)        derated views)
 =====================================  ====================  ====================
-Verdict                                PASS, 29 checks       none: DRC unfinished;
-                                                             slack, clocks fail
+Verdict                                PASS, 29 checks       FAIL: slack, clocks
+                                                             (27 passed)
 Setup WNS func SS / TT / FF (ps)       +13.5 / +155.8 /      -12.0 / +138.8 /
                                        +230.6                +203.3
 Hold WNS func SS / TT / FF (ps)        +37.0 / +22.4 / +0.3  +28.9 / +10.7 / -8.7
@@ -175,14 +177,14 @@ Setup WNS shift SS (ps)                +5,491.3              +5,497.3
 Port skew clk_core FF (limit 55.6 ps)  passed                61.1 ps
 IR drop VDD / VSS (limit 1.4%)         0.94 / 0.89%          0.94 / 0.89%
 LVS, routing (router markers)          pass                  pass
-DRC (357 sampled windows)              clean                 not finished
+DRC (357 sampled windows)              clean                 pass
 =====================================  ====================  ====================
 
 6 Own checks
 ==============================================================================
 
 ``make own-checks`` and ``make own-revision-b`` ran side by side on the
-netlist and SPEF of sign-off 11's folder, beside its unfinished DRC.
+netlist and SPEF of sign-off 11's folder, beside its DRC.
 
 ::
 
@@ -207,9 +209,11 @@ Both flat readings noted 2,513 drivers without parasitics in the stitched
 SPEF; their cause was not looked into in this run.
 
 The scan shift simulation flushed all 8 chains of the tile and all 54 of
-the cluster (pass). Flat timing (``make own-flat-timing``) had begun its
-first corner when the run had to stop, so route 9 has no flat setup or hold
-reading; the last is sign-off 10's (runs/cluster_eco_10.rst).
+the cluster (pass). Flat timing (``make own-flat-timing``) at SS: setup -12.0 ps (func,
+TNS -12.0 ps), hold +28.9 ps, shift setup +5,461.8 ps, clock offset between
+the levels 20.0 ps (507.8 ps at the top's registers, 487.7 ps at the tiles'
+port registers; limit 10 ps): FAIL. The FF corner had not finished when the
+run had to stop.
 
 7 Open
 ==============================================================================

@@ -23,7 +23,7 @@ built again from an empty build folder it gave the same figures (sign-off
 derated check margins and, in the fast view, the earliest output arrivals
 (`runs/tile_views_derated.rst`): the views as `write_timing_model` writes
 them had let the cluster read hold at FF about 9 ps better than flat timing
-does. The cluster built on the derated views (route 9 with repair 11, flow of b1695c5, `runs/cluster_eco_11.rst`) routes to GDS with no router marker, and its sign-off 11 fails 2 of its checks: setup at SS by 12.0 ps on 11 endpoints (the enable of `g_link[0]`'s request clock gate, and store-data inputs of tiles 3 and 4), hold at FF by 8.7 ps on 30 endpoints (`g_link[5]` registers fed by tile 5's response outputs), and port skew at FF (61.1 ps against 55.6 ps, a router register behind the repair's clock repeaters). Its last passing sign-off, sign-off 10, was on the earlier views (`runs/cluster_eco_10.rst`). Both repair stages judge hold at the fast corner
+does. The cluster built on the derated views (route 9 with repair 11, flow of b1695c5, `runs/cluster_eco_11.rst`) routes to GDS with no router marker, and its sign-off 11 fails 2 of its 29 checks: setup at SS by 12.0 ps on 11 endpoints (the enable of `g_link[0]`'s request clock gate, and store-data inputs of tiles 3 and 4), hold at FF by 8.7 ps on 30 endpoints (`g_link[5]` registers fed by tile 5's response outputs), and port skew at FF (61.1 ps against 55.6 ps, a router register behind the repair's clock repeaters). Its last passing sign-off, sign-off 10, was on the earlier views (`runs/cluster_eco_10.rst`). Both repair stages judge hold at the fast corner
 in an OpenROAD session of that corner alone, since a session with both
 corners loaded read some resistive clock nets at FF 25 ps too fast and let
 a hold miss through to sign-off. Flat across both levels of sign-off 10's databases, insertion delay, setup, the skew at FF and the clock offset between the levels at both corners met their limits, while the skew at SS (141.9 ps, with the SRAM clocks leading by design) and hold at FF on two top registers fed by tile 5 (-3.0 ps) did not, and revision B's budgets missed setup at SS on the tiles' store-data inputs (-74.6 ps); these are the project's own checks, listed in `signoff/pending`, and on route 9 with repair 11 the flat clock tree reads insertion 593.4 ps at SS (over 590 ps) and skew 143.6 ps at SS and 141.8 ps at FF (over), and revision B setup -63.9 ps at SS with a 20.0 ps offset between the levels at SS (`runs/cluster_eco_11.rst`). The offset between the
@@ -54,7 +54,7 @@ measured figures and names the run that gave each.
 | Insertion delay, skew | at most 590 ps, 100 ps | flat over every clk_core sink of sign-off 10's databases, macros included: 586.6 ps and 141.9 ps at SS (skew over), 408.2 ps and 96.9 ps at FF (the SRAM clocks lead by design); sign-off 11's port skew at FF 61.1 ps against 55.6 ps (over) | `make own-clock-tree`, runs/cluster_eco_10.rst, runs/cluster_eco_11.rst |
 | Static IR drop | 2% per rail (0.6% tile, 1.4% top) | tile VDD 0.51%, VSS 0.59%; cluster VDD 0.94%, VSS 0.89% (sign-offs 10 and 11) | runs/tile_eco_4.rst, runs/cluster_eco_10.rst, runs/cluster_eco_11.rst |
 | Power | none | tile 52.0 mW at TT on the workload; cluster 319.3 mW (each tile counted at its own 52.0 mW) | runs/tile_eco_4.rst, runs/cluster_eco_10.rst |
-| DRC, LVS | clean | tile DRC clean on the 50 of 247 windows that the command sampled, LVS clean; cluster (sign-off 10) DRC clean on the 357 of 1,782 windows that the command sampled, LVS clean; sign-off 11 LVS clean, its DRC unfinished at the stop; no router marker at either level | runs/tile_eco_4.rst, runs/cluster_eco_10.rst, runs/cluster_eco_11.rst |
+| DRC, LVS | clean | tile DRC clean on the 50 of 247 windows that the command sampled, LVS clean; cluster (sign-off 10) DRC clean on the 357 of 1,782 windows that the command sampled, LVS clean; sign-off 11 DRC clean on its 357 sampled windows, LVS clean; no router marker at either level | runs/tile_eco_4.rst, runs/cluster_eco_10.rst, runs/cluster_eco_11.rst |
 | Revision B budgets | execution 720 ps, fabric 940 ps | flat, both routed levels: setup -74.6 ps at SS on the tiles' store-data inputs, +137.7 ps at FF | `make own-revision-b`, runs/cluster_eco_10.rst |
 
 ## Use
