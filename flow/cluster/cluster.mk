@@ -48,8 +48,10 @@ CLUSTER_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 CLUSTER_BACK = $(subst NUM_CORES=$(CLUSTER_THREADS),NUM_CORES=$(CLUSTER_BACK_THREADS),\
   $(subst $(CLUSTER_FLOW)/config.mk,$(CLUSTER_FLOW)/back_end.mk,$(CLUSTER_ORFS)))
 CLUSTER_ECO  = $(subst $(CLUSTER_FLOW)/back_end.mk,$(CLUSTER_FLOW)/eco.mk,$(CLUSTER_BACK))
+CLUSTER_PATCH = $(subst $(CLUSTER_FLOW)/back_end.mk,$(CLUSTER_FLOW)/patch.mk,$(CLUSTER_BACK)) FLOW_VARIANT=patch
+CLUSTER_PATCH_RESULTS := $(CLUSTER_BUILD)/results/asap7/sdm_cluster/patch
 
-.PHONY: cluster-abstract cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-eco \
+.PHONY: cluster-abstract cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-eco cluster-patch \
   cluster-route cluster-final \
   cluster-report cluster-image cluster-sources cluster-clean FORCE
 
@@ -95,6 +97,7 @@ CLUSTER_ECO_INPUTS = $(CLUSTER_FLOW)/back_end.mk $(CLUSTER_FLOW)/eco.mk $(CLUSTE
   $(CLUSTER_ROOT)/flow/common/eco_offset.tcl $(CLUSTER_ROOT)/flow/common/level_offset.tcl \
   $(CLUSTER_ROOT)/flow/common/clock_report.tcl $(CLUSTER_ROOT)/flow/common/flow_constraints.tcl \
   $(TILE_VIEWS)/sdm_tile_latency_slow.tcl $(TILE_VIEWS)/sdm_tile_latency_fast.tcl
+CLUSTER_PATCH_INPUTS = $(CLUSTER_ECO_INPUTS) $(CLUSTER_FLOW)/patch.mk $(CLUSTER_ROOT)/flow/common/vt_swap.tcl
 
 $(CLUSTER_STAMPS)/%.stamp: FORCE
 	@$(CLUSTER_STAMP) $@ $(CLUSTER_$(shell echo $* | tr a-z A-Z)_INPUTS)
@@ -166,8 +169,22 @@ $(CLUSTER_STAMPS)/eco.done: $(CLUSTER_STAMPS)/route.done $(CLUSTER_STAMPS)/eco.s
 	$(CLUSTER_BACK) do-5_route.sdc
 	touch $@
 
+# The second repair (patch.mk) runs in the flow variant "patch" on the
+# first one's result and replaces 5_route.odb with its own.
+cluster-patch: $(CLUSTER_STAMPS)/patch.done
+$(CLUSTER_STAMPS)/patch.done: $(CLUSTER_STAMPS)/eco.done $(CLUSTER_STAMPS)/patch.stamp
+	rm -rf $(CLUSTER_PATCH_RESULTS)
+	mkdir -p $(CLUSTER_PATCH_RESULTS)
+	cp $(CLUSTER_RESULTS)/5_4_eco.odb $(CLUSTER_PATCH_RESULTS)/5_3_fillcell.odb
+	cp $(CLUSTER_RESULTS)/4_cts.sdc $(CLUSTER_PATCH_RESULTS)/4_cts.sdc
+	$(CLUSTER_PATCH) run RUN_SCRIPT=$(CLUSTER_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(CLUSTER_PATCH_RESULTS)/5_4_eco.odb
+	cp $(CLUSTER_PATCH_RESULTS)/5_4_eco.odb $(CLUSTER_RESULTS)/5_route.odb
+	$(CLUSTER_BACK) do-5_route.sdc
+	touch $@
+
 cluster-final: $(CLUSTER_STAMPS)/final.done
-$(CLUSTER_STAMPS)/final.done: $(CLUSTER_STAMPS)/eco.done $(TILE_GDS)
+$(CLUSTER_STAMPS)/final.done: $(CLUSTER_STAMPS)/patch.done $(TILE_GDS)
 	$(CLUSTER_BACK) do-finish do-gds
 	touch $@
 

@@ -61,3 +61,9 @@ export SDM_ECO_HOLD_PASSES    = 2
 export SDM_ECO_OFFSET_ROOT    = clkbuf_top_root
 export SDM_ECO_OFFSET_CELLS   =
 export SDM_ECO_OFFSET_SHIFT   = -54
+# The first repair keeps the resizer's setup and hold repair and swaps no
+# threshold voltages; the second repair (patch.mk) sets these.
+export SDM_ECO_OWN_CLOCK_PINS =
+export SDM_ECO_VT_MARGIN      = 0
+export SDM_ECO_VT_HOLD_GUARD  = 20
+export SDM_ECO_REPAIR_TIMING  = 1

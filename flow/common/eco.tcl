@@ -34,6 +34,19 @@
 #                          the root as built
 #   SDM_ECO_OFFSET_SHIFT   distance (um, east positive) that the root moves
 #                          along its row instead; 0 leaves it in place
+#   SDM_ECO_OWN_CLOCK_PINS register clock pins that get a clock buffer of
+#                          their own beside their leaf buffer, besides those
+#                          that launch failing output paths
+#   SDM_ECO_VT_MARGIN      endpoints under this setup slack (ps) at the slow
+#                          corner get SLVT twins of the cells on their paths
+#                          (vt_swap.tcl); 0 swaps nothing
+#   SDM_ECO_VT_HOLD_GUARD  cells through which hold slack is under this (ps)
+#                          keep their threshold voltage
+#   SDM_ECO_REPAIR_TIMING  1: the resizer's setup and hold repair; 0: only
+#                          the swaps and the fast-corner delay buffers
+# The stage reads 5_3_fillcell.odb of its flow variant: a second repair on a
+# repaired database runs in a variant of its own, whose 5_3_fillcell.odb is
+# the first repair's result.
 # The tile's repair stage (flow/tile/eco.tcl) is the first version of this
 # script; it shares the extraction (eco_rc.tcl) and the fast-corner hold
 # check (fast_hold.tcl) with this one.
@@ -99,7 +112,8 @@ timed extract_before {
 # on ex_bundle_valid), so the level's SDC is read again on the extracted tree.
 foreach name {SDM_ECO_SDC SDM_ECO_HOLD_MARGIN SDM_ECO_REPAIR_DESIGN SDM_ECO_CLOCK_SLEW SDM_ECO_CLOCK_SEGMENT
     SDM_ECO_CLOCK_REPEATER SDM_ECO_FULL_REROUTE SDM_ECO_SLEW_MARGIN SDM_ECO_LOW_METAL SDM_ECO_DATA_SEGMENT
-    SDM_ECO_HOLD_FLOOR SDM_ECO_OFFSET_ROOT SDM_ECO_OFFSET_CELLS SDM_ECO_OFFSET_SHIFT} {
+    SDM_ECO_HOLD_FLOOR SDM_ECO_OFFSET_ROOT SDM_ECO_OFFSET_CELLS SDM_ECO_OFFSET_SHIFT SDM_ECO_OWN_CLOCK_PINS
+    SDM_ECO_VT_MARGIN SDM_ECO_VT_HOLD_GUARD SDM_ECO_REPAIR_TIMING} {
   if {![info exists ::env($name)]} {
     error "eco: $name is not set"
   }
@@ -622,6 +636,34 @@ timed clock_drivers {
 }
 
 # ----------------------------------------------------------------------------
+# Buffers made in the database
+# ----------------------------------------------------------------------------
+# On the repaired database the resizer refused every buffer (EST-0104, the
+# second repair of route 9, which has no resizer repair before its own
+# edits), so those edits make their buffers in the database. db_buffer puts
+# a cell of master_name at the location (dbu) of the cell at_inst, fed from
+# input_net, and moves load_iterm onto its output, a new net of sig_type. The
+# placer legalizes it with the other new cells later. Returns the new cell.
+proc db_buffer {master_name prefix net_prefix sig_type input_net load_iterm at_inst} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst $prefix$index] ne "NULL" || [$block findNet $net_prefix$index] ne "NULL"} {
+    incr index
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $prefix$index]
+  set net [odb::dbNet_create $block $net_prefix$index]
+  $net setSigType $sig_type
+  lassign [$at_inst getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  $load_iterm disconnect
+  $load_iterm connect $net
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+# ----------------------------------------------------------------------------
 # Setup margin
 # ----------------------------------------------------------------------------
 # A margin of 5 ps (setup) and the hold margin cover the difference between
@@ -656,6 +698,13 @@ timed own_clock_buffer {
       dict set launches [get_full_name $clock_pin] $clock_pin
     }
   }
+  foreach name $::env(SDM_ECO_OWN_CLOCK_PINS) {
+    set clock_pin [get_pins -quiet $name]
+    if {![llength $clock_pin]} {
+      error "eco: no clock pin $name (SDM_ECO_OWN_CLOCK_PINS)"
+    }
+    dict set launches [get_full_name $clock_pin] $clock_pin
+  }
   dict for {name pin} $launches {
     set iterm [sta::sta_to_db_pin $pin]
     set leaf ""
@@ -668,23 +717,9 @@ timed own_clock_buffer {
       puts "eco: no leaf buffer in front of $name"
       continue
     }
-    # The resizer makes the buffer, so that its parasitics stay consistent,
-    # and its input then moves up to the leaf's input net.
-    lassign [$leaf getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $clock_buffer_cell -load_pins $pin \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_clkbuf_ -net_name eco_clknet_
-    set inst ""
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set inst [$other getInst]
-      }
-    }
-    set input [$inst findITerm A]
-    $input disconnect
-    $input connect [[$leaf findITerm A] getNet]
-    [$iterm getNet] setSigType CLOCK
+    # The buffer is made in the database (db_buffer above) beside the leaf,
+    # fed from the leaf's input net, and the pin moves onto its output.
+    set inst [db_buffer $clock_buffer_cell eco_clkbuf_ eco_clknet_ CLOCK [[$leaf findITerm A] getNet] $iterm $leaf]
     puts "eco: $name clocked by [$inst getName] beside [$leaf getName]"
     incr own_clock_buffers
   }
@@ -818,8 +853,21 @@ timed clock_offset {
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+# Threshold-voltage swaps keep every wire, so they come before the
+# resizer's repair, which then sees the faster paths.
+source $flow_dir/vt_swap.tcl
+set vt_swapped {}
+timed vt_swap {
+  if {$::env(SDM_ECO_VT_MARGIN) > 0} {
+    set vt_swapped [vt_swap_setup slow $::env(SDM_ECO_VT_MARGIN) $::env(SDM_ECO_VT_HOLD_GUARD) 4]
+  }
+}
+puts "eco: [dict size $vt_swapped] cells swapped to SLVT"
+
 timed repair_setup {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  if {$::env(SDM_ECO_REPAIR_TIMING)} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  }
 }
 # The own clock buffers are edits outside the resizer, which leave its
 # parasitics marked invalid, and the hold repair then stops with EST-0104
@@ -829,7 +877,7 @@ timed repair_setup {
 set hold_stopped 0
 timed repair_hold {
   annotate {before hold repair}
-  if {[catch {repair_timing -hold -hold_margin $::env(SDM_ECO_HOLD_MARGIN) -max_passes 20 \
+  if {$::env(SDM_ECO_REPAIR_TIMING) && [catch {repair_timing -hold -hold_margin $::env(SDM_ECO_HOLD_MARGIN) -max_passes 20 \
                 -max_buffer_percent 1 -verbose} message]} {
     if {![string match "*RSZ-0060*" $message]} {
       error $message
@@ -853,10 +901,30 @@ timed repair_hold {
 # routing.
 source $flow_dir/fast_hold.tcl
 set hold_cell $::env(HOLD_BUF_CELL)
+
+# Buffer in front of one load pin, made in the database (db_buffer), with
+# the arguments that fast_hold.tcl gives insert_buffer
+proc db_insert_buffer {args} {
+  set options [dict create {*}$args]
+  set pin [sta::sta_to_db_pin [dict get $options -load_pins]]
+  db_buffer [dict get $options -buffer_cell] [dict get $options -buffer_name] [dict get $options -net_name] \
+    SIGNAL [$pin getNet] $pin [$pin getInst]
+}
+
+# Without the resizer's repair before it, the delay buffers are made in the
+# database too.
 set delay_buffers 0
 timed delay_buffers {
+  if {!$::env(SDM_ECO_REPAIR_TIMING)} {
+    rename ::insert_buffer ::resizer_insert_buffer
+    interp alias {} ::insert_buffer {} ::db_insert_buffer
+  }
   set delay_buffers [fast_hold_buffers $::env(SDM_ECO_HOLD_FLOOR) $::env(SDM_ECO_HOLD_PASSES) \
     $before_spef $::env(SDM_ECO_SDC) $hold_cell]
+  if {!$::env(SDM_ECO_REPAIR_TIMING)} {
+    interp alias {} ::insert_buffer {}
+    rename ::resizer_insert_buffer ::insert_buffer
+  }
 }
 report_eco_timing repaired
 
@@ -865,15 +933,20 @@ report_eco_timing repaired
 # ----------------------------------------------------------------------------
 # Every cell that the repair did not add or resize is locked, so the placer
 # moves only the new and resized ones into the gaps left by the fillers.
+# A cell that only changed its threshold voltage keeps its place and wires.
 set changed $moved_cells
 set added 0
 set resized 0
+set vt_kept 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
   if {![dict exists $masters $name]} {
     dict set changed $inst 1
     incr added
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+  } elseif {[dict exists $vt_swapped $name] && [dict get $vt_swapped $name] eq $master_name} {
+    incr vt_kept
+  } elseif {[dict get $masters $name] ne $master_name} {
     dict set changed $inst 1
     incr resized
   }
@@ -882,7 +955,7 @@ puts "eco: $added cells added ($port_buffers port buffers, $data_repeaters on lo
   $clock_repeaters clock repeaters, $own_clock_buffers own clock buffers, $offset_cells offset cells,\
   $delay_buffers delay buffers, [expr {$added - $port_buffers - $data_repeaters - $repeaters - $clock_repeaters\
   - $own_clock_buffers - $offset_cells - $delay_buffers}] by timing repair),\
-  $resized resized ($clock_upsized clock drivers)"
+  $resized resized ($clock_upsized clock drivers), $vt_kept swapped to SLVT in place"
 
 set locked [lock_placed $changed]
 timed detailed_placement {
