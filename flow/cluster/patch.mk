@@ -46,3 +46,9 @@ export SDM_ECO_VT_HOLD_GUARD  = 20
 export SDM_ECO_OWN_CLOCK_PINS = u_router.beats_left[5]$$_DFFE_PP_/CLK
 export SDM_ECO_HOLD_FLOOR     = 10
 export SDM_ECO_HOLD_PASSES    = 2
+
+# The router's passes over the changed nets sat at 316 markers from pass 7 to
+# its last, pass 64 (29 minutes in all), on wires that it keeps; the stage's
+# marker rounds free the nets that the markers name and those beside them,
+# so the passes end at 12.
+export DETAILED_ROUTE_END_ITERATION = 12
