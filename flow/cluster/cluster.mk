@@ -170,7 +170,12 @@ $(CLUSTER_STAMPS)/eco.done: $(CLUSTER_STAMPS)/route.done $(CLUSTER_STAMPS)/eco.s
 	touch $@
 
 # The second repair (patch.mk) runs in the flow variant "patch" on the
-# first one's result and replaces 5_route.odb with its own.
+# first one's result and replaces 5_route.odb with its own. It is not yet
+# part of the chain to the final stage: on route 9 its router left 316
+# markers that neither its passes nor its marker rounds removed
+# (runs/cluster_patch_12.rst), so cluster-final takes the first repair's
+# result; a run of cluster-patch that routes clean still replaces
+# 5_route.odb.
 cluster-patch: $(CLUSTER_STAMPS)/patch.done
 $(CLUSTER_STAMPS)/patch.done: $(CLUSTER_STAMPS)/eco.done $(CLUSTER_STAMPS)/patch.stamp
 	rm -rf $(CLUSTER_PATCH_RESULTS)
@@ -184,7 +189,7 @@ $(CLUSTER_STAMPS)/patch.done: $(CLUSTER_STAMPS)/eco.done $(CLUSTER_STAMPS)/patch
 	touch $@
 
 cluster-final: $(CLUSTER_STAMPS)/final.done
-$(CLUSTER_STAMPS)/final.done: $(CLUSTER_STAMPS)/patch.done $(TILE_GDS)
+$(CLUSTER_STAMPS)/final.done: $(CLUSTER_STAMPS)/eco.done $(TILE_GDS)
 	$(CLUSTER_BACK) do-finish do-gds
 	touch $@
 
