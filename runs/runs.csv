@@ -86,3 +86,4 @@ sdm_tile cts trial (SRAM clocks 35 ps early; scratch copy at 7 threads; not in t
 sdm_cluster grt 10 (derated views; route 9; 10 ps hold margin; after its hold repair),40.9,0.0,-3.9,0,,4110.1
 sdm_cluster repair 11 (route 9; repair stage's own extraction after its reroute),-12.0,-28.9,-6.1,,0,
 sdm_tile signoff trial (SRAM clocks 35 ps early; scratch checkout at 8 threads; not in the flow),1.2,0.0,3.2,,0,3959.5
+sdm_cluster repair 12 (route 9 with repair 11; second repair; stage's estimates before routing; router left 316 markers; not used),10.0,0.0,2.6,,316,

@@ -23,7 +23,7 @@ built again from an empty build folder it gave the same figures (sign-off
 derated check margins and, in the fast view, the earliest output arrivals
 (`runs/tile_views_derated.rst`): the views as `write_timing_model` writes
 them had let the cluster read hold at FF about 9 ps better than flat timing
-does. The cluster built on the derated views (route 9 with repair 11, flow of b1695c5, `runs/cluster_eco_11.rst`) routes to GDS with no router marker, and its sign-off 11 fails 2 of its 29 checks: setup at SS by 12.0 ps on 11 endpoints (the enable of `g_link[0]`'s request clock gate, and store-data inputs of tiles 3 and 4), hold at FF by 8.7 ps on 30 endpoints (`g_link[5]` registers fed by tile 5's response outputs), and port skew at FF (61.1 ps against 55.6 ps, a router register behind the repair's clock repeaters). Its last passing sign-off, sign-off 10, was on the earlier views (`runs/cluster_eco_10.rst`). Both repair stages judge hold at the fast corner
+does. The cluster built on the derated views (route 9 with repair 11, flow of b1695c5, `runs/cluster_eco_11.rst`) routes to GDS with no router marker, and its sign-off 11 fails 2 of its 29 checks: setup at SS by 12.0 ps on 11 endpoints (the enable of `g_link[0]`'s request clock gate, and store-data inputs of tiles 3 and 4), hold at FF by 8.7 ps on 30 endpoints (`g_link[5]` registers fed by tile 5's response outputs), and port skew at FF (61.1 ps against 55.6 ps, a router register behind the repair's clock repeaters). Its last passing sign-off, sign-off 10, was on the earlier views (`runs/cluster_eco_10.rst`). A second repair on the routed database (`make cluster-patch`, repair 12, `runs/cluster_patch_12.rst`) took all three misses to setup +10.0 ps at SS and hold +2.6 ps at FF on its own estimates, with 510 cells swapped to their SLVT twins, 144 delay buffers and a clock buffer of its own for the late scan-end register, but its router left 316 markers, 227 of them between nets that it had not changed, through every pass and both marker rounds; it is therefore not in the chain to GDS, and sign-off 11 stands. Both repair stages judge hold at the fast corner
 in an OpenROAD session of that corner alone, since a session with both
 corners loaded read some resistive clock nets at FF 25 ps too fast and let
 a hold miss through to sign-off. Flat across both levels of sign-off 10's databases, insertion delay, setup, the skew at FF and the clock offset between the levels at both corners met their limits, while the skew at SS (141.9 ps, with the SRAM clocks leading by design) and hold at FF on two top registers fed by tile 5 (-3.0 ps) did not, and revision B's budgets missed setup at SS on the tiles' store-data inputs (-74.6 ps); these are the project's own checks, listed in `signoff/pending`, and on route 9 with repair 11 the flat clock tree reads insertion 593.4 ps at SS (over 590 ps) and skew 143.6 ps at SS and 141.8 ps at FF (over), and revision B setup -63.9 ps at SS with a 20.0 ps offset between the levels at SS (`runs/cluster_eco_11.rst`). The offset between the
@@ -40,16 +40,16 @@ measured figures and names the run that gave each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 900 MHz (1.111 ns) | tile setup +11.2 ps (signed off); cluster on the derated views -12.0 ps at SS on 11 endpoints (sign-off 11, route 9 with repair 11, over); sign-off 10 on the earlier views +13.5 ps; flat across both levels of sign-off 10 +0.4 ps (routed, extracted) | runs/tile_eco_4.rst (runs/signoff.csv), runs/cluster_eco_11.rst, runs/cluster_eco_10.rst |
-| Hold at FF | met | tile +3.3 ps at the worst corner (signed off); cluster on the derated views -8.7 ps on 30 g_link[5] registers fed by tile 5 (sign-off 11, over); sign-off 10 on the earlier views +0.3 ps; flat on sign-off 10's databases -3.0 ps (over) | runs/tile_eco_4.rst, runs/cluster_eco_11.rst, runs/cluster_eco_10.rst, runs/own_flat_stitched.rst |
+| Core clock at SS, 5% OCV | 900 MHz (1.111 ns) | tile setup +11.2 ps (signed off); cluster on the derated views -12.0 ps at SS on 11 endpoints (sign-off 11, route 9 with repair 11, over); repair 12 +10.0 ps on its own estimates, not routed clean; sign-off 10 on the earlier views +13.5 ps; flat across both levels of sign-off 10 +0.4 ps (routed, extracted) | runs/tile_eco_4.rst (runs/signoff.csv), runs/cluster_eco_11.rst, runs/cluster_eco_10.rst |
+| Hold at FF | met | tile +3.3 ps at the worst corner (signed off); cluster on the derated views -8.7 ps on 30 g_link[5] registers fed by tile 5 (sign-off 11, over); sign-off 10 on the earlier views +0.3 ps; flat on sign-off 10's databases -3.0 ps (over); flat on sign-off 11's -7.4 ps (TNS -60.0 ps, over); repair 12 +2.6 ps on its own estimates, not routed clean | runs/tile_eco_4.rst, runs/cluster_eco_11.rst, runs/cluster_eco_10.rst, runs/own_flat_stitched.rst, runs/cluster_patch_12.rst |
 | Fabric clock | 533 MHz (1.876 ns) | met at every corner (signed off) | runs/cluster_eco_10.rst |
-| Clock offset between the levels | top registers within 10 ps of the tiles' port registers | +6.6 ps at SS, -5.1 ps at FF (flat, routed) | runs/cluster_eco_10.rst, runs/cluster_root_shift.rst |
+| Clock offset between the levels | top registers within 10 ps of the tiles' port registers | route 9 with repair 11: 20.0 ps at SS (over), 7.8 ps at FF (flat, routed); sign-off 10's databases +6.6 ps at SS, -5.1 ps at FF | runs/cluster_eco_11.rst, runs/cluster_patch_12.rst, runs/cluster_eco_10.rst, runs/cluster_root_shift.rst |
 | Tile cells | about 26,000 (first estimate) | 28,660 routed (as counted by the SLVT check, macros aside), 20,690 at synthesis | runs/tile_eco_4.rst |
 | Cluster own cells | about 12,000 (first estimate) | 33,950 routed (as counted by the SLVT check, tiles aside; 230 of them delay buffers of the repair), 19,858 placed | runs/cluster_eco_10.rst, runs/cluster_place_11.rst |
 | Tile utilization | 54% at the floorplan | 54.1% | specification, section 5.3 |
 | Tile outline | about 2:3 portrait | die 123.424 x 182.976 um, core 119.07 x 178.47 um (1.499), fixed | specification, section 5.3 |
 | Cluster outline | about 4:1, channels of at most 10 um | die 805.552 x 211.410 um (3.81:1), 9.2 um channels, 23.2 um south strip, fixed | `make own-outline` |
-| SLVT share | at most 25% of cells | tile 7.6%, cluster 4.3% (routed) | `make own-vt-share` |
+| SLVT share | at most 25% of cells | tile 7.6%, cluster 4.7% (route 9 with repair 11, sign-off 11's netlists) | `make own-vt-share`, runs/cluster_eco_11.rst |
 | Sustained access rate | at least 198 per 100 cycles | 200 (tile and cluster benches) | `make bench` |
 | Insertion delay, skew | at most 590 ps, 100 ps | flat over every clk_core sink of sign-off 10's databases, macros included: 586.6 ps and 141.9 ps at SS (skew over), 408.2 ps and 96.9 ps at FF (the SRAM clocks lead by design); sign-off 11's port skew at FF 61.1 ps against 55.6 ps (over) | `make own-clock-tree`, runs/cluster_eco_10.rst, runs/cluster_eco_11.rst |
 | Static IR drop | 2% per rail (0.6% tile, 1.4% top) | tile VDD 0.51%, VSS 0.59%; cluster VDD 0.94%, VSS 0.89% (sign-offs 10 and 11) | runs/tile_eco_4.rst, runs/cluster_eco_10.rst, runs/cluster_eco_11.rst |
@@ -76,6 +76,7 @@ fails when a tool is missing.
 | `make tile-eco` | the repair on the tile's routed database (`5_4_eco.odb`), which `tile-final` takes |
 | `make tile-views` | the tile's LEF, Liberty for each corner and clock latencies from its routed database |
 | `make cluster-cts cluster-grt cluster-route cluster-eco cluster-final` | the cluster's clock tree, global route, detailed route, repair on the routed database (`5_4_eco.odb`) and GDS |
+| `make cluster-patch` | a second repair on the repaired cluster (flow variant `patch`: SLVT swaps, delay buffers, own clock buffers, with only the changed nets routed again); not yet taken by `cluster-final` |
 | `make cluster-trial-root TRIAL_SHIFT=-60`, `make cluster-trial-trunk TRIAL_LAYER=M6` | trials on a copy of the routed cluster before repair, under `build/trials`: the top's branch root moved (um), or the trunk's guides moved to another layer; each is routed, extracted and its clock offset measured at both corners |
 | `make cluster-sources` | the bump feed points of the cluster's drop analysis (`signoff/sdm_cluster_sources.toml`) |
 | `make images` | the pictures of the routed tile and cluster in `runs/`, from their GDS |
