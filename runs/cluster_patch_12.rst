@@ -166,8 +166,13 @@ repair did not change. The same wiring passed sign-off 11's routing and LVS
 checks, which a short between two nets would fail, and its sampled DRC;
 the marker rounds took these nets' wires off and routed them again, and
 the count came back to 316 with the same markers at the head of the
-report. So the router reads the repaired database's kept wiring as
-overlapping where the layout does not; why was not found. A trial of the same stage without the swaps
+report. Repair 11's database read back as it is, with only the five nets
+of ``g_link[0].u_stage.req_data[54]`` freed (the router stops on that pin
+there too) and the clock rules lifted as the stage lifts them, gave 35
+markers after the router's first pass, against 3,069 in repair 12's: the
+227 come with the stage's own rerouting, not with the wiring as it was.
+Whether their nets are among the 438 neighbours that are routed again on
+their old guides was not checked. A trial of the same stage without the swaps
 (``SDM_ECO_VT_MARGIN=0``, flow variant ``patchnv``, 6 threads) was run to
 tell the swaps' share apart (section 5).
 
@@ -213,9 +218,10 @@ driver with a load and no parasitics in the stitched file.
 * The cluster's sign-off misses stay as in sign-off 11: setup at SS -12.0
   ps, hold at FF -8.7 ps, port skew at FF 61.1 ps. Repair 12's edits meet
   all three on its estimates; what is missing is a clean route. Next: find
-  why the router reads repair 11's kept wiring as shorts (the 227 markers
-  between unchanged nets, which come without the swaps too), and why a
-  swapped cell's nets gain markers (23), or route every signal net again in
+  what in the stage's rerouting leaves the 227 markers between unchanged
+  nets (they come without the swaps too, and not on the database read back
+  as it is), for instance neighbours held to their old guides, and why a
+  swapped cell's nets gain markers (23); or route every signal net again in
   the second repair as the first does (106 minutes on route 9).
 * Flat hold at FF (-7.4 ps) and the clock tree's insertion and skew, as in
   ``signoff/pending``.
