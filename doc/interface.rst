@@ -153,6 +153,7 @@ Bit    Name        Meaning
 5      EN          The slot accesses memory
 4      STORE       1 store, 0 load
 3      MODIFY      Post-modify the register set after forming the address
+                   (with EN set)
 2:0    SET         Register set of the slot's address unit
 =====  ==========  ==========================================================
 
@@ -322,8 +323,9 @@ tile idle.
 ------------------------------------------------------------------------------
 
 A DMA packet takes its bank in the first cycle in which no core access of
-stage M or of a replay wants that bank. The tile counts the cycles that DMA
-packets wait for a bank. The count restarts at 0 when a packet whose
+stage M or of a replay wants that bank. In a stall cycle only the replayed
+access holds a bank. The tile counts the cycles that DMA packets wait for a
+bank. The count restarts at 0 when a packet whose
 ``cfg_req_first`` is 1 reaches the head of the tile's request buffer, and it
 is kept across the later packets of the same transaction. The count rises in each cycle in which the DMA packet at the
 head is refused its bank, and the packet is answered with an error, making no
@@ -353,7 +355,8 @@ Index              Name          Bits   Reset  Function
 0x03               DMA_TIMEOUT   15:0   1024   DMA wait limit in core cycles
 0x10 + 4l          LOOP_START    8:0    0      Level l (0 outermost) start
 0x11 + 4l          LOOP_END      8:0    0      Level l end
-0x12 + 4l          LOOP_COUNT    15:0   0      Level l remaining count
+0x12 + 4l          LOOP_COUNT    15:0   0      Level l remaining count: the
+                                                pushed count less one per loop back
 0x1C               LOOP_LEVELS   1:0    0      Active levels, 0 to 3
 0x40 + 0x40u + 8s  ADDR          10:0   0      Unit u, set s
 0x41 + 0x40u + 8s  STEP          10:0   0
@@ -362,12 +365,16 @@ Index              Name          Bits   Reset  Function
 0x44 + 0x40u + 8s  MODE          1:0    0
 =================  ============  =====  =====  =====================================
 
+A level that is not active keeps its last values.
+
 A packet presented on the link in cycle c is served at the head of the
 buffer from cycle c + 1. A start served in that cycle puts START_PC into F1 in
 the next one, so the first bundle of the run stands in IS in cycle c + 4. A
 stop served in cycle c + 1 lets the bundle standing in IS issue and discards
-the bundle that would move into IS. STATUS bit 1 is set in the cycle in which
-a HALT enters IS. A start clears STATUS bit 1 and the loop buffer, and keeps the loop levels
+the bundle that would move into IS, and no level counts from that cycle. A
+packet behind another is served from the cycle in which the response of the
+one ahead is sent. STATUS bit 1 is set in the cycle in which a HALT enters
+IS. A start clears STATUS bit 1 and the loop buffer, and keeps the loop levels
 and register sets as they were written, so a run can begin inside a loop.
 A write of 1 to CTRL while busy, and of 0 while idle, changes nothing and is
 answered without error. A write to LOOP_LEVELS of any value above 3, over
@@ -399,8 +406,9 @@ other                none           decode error
 ------------------------------------------------------------------------------
 
 Only INCR bursts of 16-byte beats (AxSIZE 4) are served. Any other burst type
-or size is answered with SLVERR on every beat and makes no access. A burst
-address advances by 16 bytes a beat and is decoded beat by beat.
+or size, whatever its address, is answered with SLVERR on every beat and
+makes no access. A burst address advances by 16 bytes a beat and is decoded
+beat by beat. W beats are taken only for a write whose AW has been accepted.
 
 =====================  =======================================================
 Beat                   Packets and response
@@ -412,7 +420,7 @@ Program write          a PROG_WRITE if all 16 strobes are set, else SLVERR
 Settings write         a SET_WRITE if strobes 3:0 are set, else SLVERR
 Data read              two DMA_READs, low word first
 Program read           SLVERR, data 0
-Settings read          a SET_READ, value in bits 31:0
+Settings read          a SET_READ, value in bits 31:0; bits 127:32 are 0
 Decode error           no packet; DECERR, read data 0
 =====================  =======================================================
 
@@ -430,7 +438,9 @@ AW handshakes and reads in the order of their AR handshakes, whatever their
 IDs. When a read and a write are both waiting, the router takes them in turn.
 A transaction that waits on a busy bank holds every transaction behind it,
 for at most DMA_TIMEOUT core cycles (section 4.3). The port accepts up to four
-write and four read transactions ahead of their responses.
+write and four read transactions whose response (B, or the last R beat) has
+not yet been presented, so up to five of each kind can wait for their
+response handshakes.
 
 6 Clocks and resets
 ==============================================================================
