@@ -120,8 +120,12 @@ The design is signed off in the two modes of the following table.
 Mode       Clocks                                              ``scan_en``
 =========  ==================================================  ===========
 ``func``   ``clk_core`` 1.111 ns, ``clk_fab`` 1.876 ns         0
-``shift``  both 10 ns (100 MHz), on the same ports and names   1
+``shift``  both 10 ns (100 MHz), on the same ports and names   tester
 =========  ==================================================  ===========
+
+In shift mode the tester drives ``scan_en`` 4 ns into the cycle, like the
+other inputs, so the switch between shift and capture is timed from the pin
+to every scan flop and clock gate.
 
 Full scan uses mux-D flops of the ASAP7 SDFH family. A chain never mixes clock
 domains, never ends on the first flop of a synchronizer, and holds at most

@@ -73,11 +73,12 @@ set scan_core_out [delete_from_list $scan_core_out $scan_fabric_out]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Sign-off holds scan_en in each mode. The flow leaves it free in func, so
-# that the shift paths between scan flops are timed and get hold repair.
-if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
-} elseif {$signoff_session} {
+# Func sign-off holds scan_en low: the scan flops take their functional
+# inputs and the clock gates their enables. Shift leaves it free, with the
+# tester's input delay (scan ports, below), so that its tree to every scan
+# enable and clock gate is timed in the shift cycle beside both inputs of
+# each scan flop. The flow leaves it free in func too.
+if {$mode eq "func" && $signoff_session} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -133,6 +134,12 @@ set_output_delay {*}$fabric_reference -min 0          $axi_outputs
 # Scan ports
 # ----------------------------------------------------------------------------
 if {$mode eq "shift"} {
+  # The tester drives scan_en 4 ns into the shift cycle like the scan inputs.
+  # It enables scan flops of both clocks, so it is timed against each.
+  set_input_delay  {*}$core_reference   -max 4000 [get_ports scan_en]
+  set_input_delay  {*}$core_reference   -min 0    [get_ports scan_en]
+  set_input_delay  {*}$fabric_reference -max 4000 [get_ports scan_en] -add_delay
+  set_input_delay  {*}$fabric_reference -min 0    [get_ports scan_en] -add_delay
   set_input_delay  {*}$core_reference   -max 4000 $scan_core_in
   set_input_delay  {*}$core_reference   -min 0    $scan_core_in
   set_output_delay {*}$core_reference   -max 4000 $scan_core_out
@@ -155,14 +162,14 @@ if {$mode eq "shift"} {
   set_input_delay  {*}$fabric_reference -min 0            $scan_fabric_in
   set_output_delay {*}$fabric_reference -max $fabric_half $scan_fabric_out
   set_output_delay {*}$fabric_reference -min 0            $scan_fabric_out
-  # In the flow scan_en stays free only so that shift paths get hold repair.
-  # Its tree to about 5,000 scan flops and the clock gates is judged in shift
-  # mode, so here it arrives with the clock edge and has no hold check: it is
-  # constant in both sign-off modes, which hold it by case analysis.
+  # The flow leaves scan_en free in func, so that the shift paths between
+  # scan flops and its own tree to every scan enable get hold repair. It
+  # arrives with the registers' mean clock, as in shift mode, against both
+  # clocks. From the clock tree on, the flow bounds its setup by the shift
+  # mode's window (flow_constraints.tcl).
   if {!$signoff_session} {
-    set_input_delay 0 -clock clk_core [get_ports scan_en]
-    set_input_delay 0 -clock clk_fab  [get_ports scan_en] -add_delay
-    set_false_path -hold -from [get_ports scan_en]
+    set_input_delay {*}$core_reference   0 [get_ports scan_en]
+    set_input_delay {*}$fabric_reference 0 [get_ports scan_en] -add_delay
   }
 }
 

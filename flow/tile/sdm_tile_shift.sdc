@@ -25,8 +25,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_*]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Shift: every scan flop takes its scan input, and the clock gates are open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is free: the tester drives it like the other inputs (below), so
+# that its tree to every scan enable and clock gate is timed in the shift
+# cycle beside both inputs of each scan flop.
 
 # ----------------------------------------------------------------------------
 # Port drivers and loads
@@ -41,7 +42,7 @@ set outside [at_mean_arrival clk_core]
 # Tester timing
 # ----------------------------------------------------------------------------
 # The tester drives and strobes every port 4 ns into the 10 ns shift cycle.
-set data_inputs [get_ports -filter "direction == input" {ex_st* cfg_req_* scan_in[*]}]
+set data_inputs [get_ports -filter "direction == input" {ex_st* cfg_req_* scan_en scan_in[*]}]
 set_input_delay  {*}$outside -max 4000 $data_inputs
 set_input_delay  {*}$outside -min 0    $data_inputs
 set_output_delay {*}$outside -max 4000 [all_outputs]

@@ -34,18 +34,15 @@ set status [catch {
   }
   source $sdc
 
-  # sta passes no clock edge through an ICG whose SE is held at 1, which
-  # leaves the gated registers untimed in shift mode. The scan flops' SE pins
-  # are held instead of the port, and the clock gates' SE is left free.
+  # In shift mode the SDC leaves scan_en free with the tester's timing, so
+  # its tree to every scan flop's SE pin and every clock gate is timed here.
   if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
     set scan_cells [get_cells -hierarchical -filter "ref_name =~ SDF*"]
     set enable_pins [get_pins -of_objects $scan_cells -filter "lib_pin_name == SE"]
     if {[llength $enable_pins] == 0} {
       error "no scan flop SE pin found for shift mode"
     }
-    set_case_analysis 1 $enable_pins
-    puts "NOTE shift mode: scan_en held at 1 on [llength $enable_pins] scan flop SE pins and free at the clock gates"
+    puts "NOTE shift mode: scan_en free, timed to [llength $enable_pins] scan flop SE pins and the clock gates"
   }
   if {!$trees} {
     puts "NOTE clocks are ideal: a level has no clock tree yet, so every figure below is an estimate"
