@@ -23,12 +23,12 @@ sdm_tile,cell_area_um2,3957.96
 sdm_tile,core_area_um2,21250.4
 sdm_tile,die_area_um2,22583.6
 sdm_tile,excepted_endpoints,8
-sdm_tile,exceptions,6
+sdm_tile,exceptions,5
 sdm_tile,hold_slack_ns,0.003286
 sdm_tile,max_delays_ns,0.555
 sdm_tile,period_ns,1.111
 sdm_tile,power_mw,51.9933
 sdm_tile,setup_slack_ns,0.01121
 sdm_tile,synth_cells,20690
-sdm_tile,timed_endpoints,18928
+sdm_tile,timed_endpoints,23112
 sdm_tile,wire_length_um,270466

@@ -102,38 +102,38 @@ reason = "no input leads to an unused state code: the state register resets to I
 scheme = "other"
 from   = ["rst_core_n"]
 to     = ["u_tile*.rst_core_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "each tile synchronizes rst_core_n itself (specification, section 2.2), and the tile's own sign-off checks that synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_fab_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "asynchronous resets, released through the top's reset synchronizers of each domain (specification, section 2.2)"
 
 [[crossing]]
 scheme = "reset"
 from   = ["u_fab_reset.rst_async_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "the fabric reset's asserted edge, which clears the core side of the crossing control and is released through its own synchronizer (specification, section 2.3)"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_crossing.core_ready", "u_crossing.fab_ready"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "each domain's ready flag, taken into the other domain through a two-flop synchronizer (specification, section 2.3)"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_aw_fifo.wr_gray", "u_aw_fifo.rd_gray", "u_w_fifo.wr_gray", "u_w_fifo.rd_gray", "u_ar_fifo.wr_gray", "u_ar_fifo.rd_gray", "u_r_fifo.wr_gray", "u_r_fifo.rd_gray", "u_b_fifo.wr_gray", "u_b_fifo.rd_gray"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 gated_by = ["u_crossing.core_ready", "u_crossing.fab_ready", "u_crossing.u_core_ready.data_out", "u_crossing.u_fab_ready.data_out"]
 reason = "Gray-coded pointers of the clock-crossing FIFOs, each bit through a two-flop synchronizer, which each side clears once both sides have stopped (specification, section 2.3)"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_aw_fifo.g_entry[*].entry_data", "u_w_fifo.g_entry[*].entry_data", "u_ar_fifo.g_entry[*].entry_data", "u_r_fifo.g_entry[*].entry_data", "u_b_fifo.g_entry[*].entry_data"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "FIFO words, read only while the synchronized write pointer shows them written"
 
 # ----------------------------------------------------------------------------

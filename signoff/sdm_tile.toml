@@ -74,7 +74,7 @@ reason = "scan flops are swapped in and stitched by the flow; the RTL declares t
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "asynchronous reset, released through the tile's reset synchronizer"
 
 # ----------------------------------------------------------------------------
