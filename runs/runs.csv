@@ -87,3 +87,9 @@ sdm_cluster grt 10 (derated views; route 9; 10 ps hold margin; after its hold re
 sdm_cluster repair 11 (route 9; repair stage's own extraction after its reroute),-12.0,-28.9,-6.1,,0,
 sdm_tile signoff trial (SRAM clocks 35 ps early; scratch checkout at 8 threads; not in the flow),1.2,0.0,3.2,,0,3959.5
 sdm_cluster repair 12 (route 9 with repair 11; second repair; stage's estimates before routing; router left 316 markers; not used),10.0,0.0,2.6,,316,
+sdm_tile signoff 5 (flow of 27eb5af from an empty build folder; scan_en timed in shift mode; SIGNOFF PASS),11.2,0.0,3.3,,0,3958.0
+sdm_cluster cts 10 (flow of 27eb5af; scan_en keeps its hold check; 8340 hold buffers),29.6,0.0,1.0,,,4039.2
+sdm_cluster grt 11 (route 10; 825 hold buffers; after its hold repair),40.9,0.0,-3.9,0,,4110.2
+sdm_cluster route 10 (flow of 27eb5af; 9 passes in 55 min; before repair),,,,0,0,
+sdm_cluster repair 13 (route 10; repair stage's own extraction after its full reroute),-5.5,,-6.8,,0,
+sdm_cluster signoff 12 (route 10 with repair 13; scan_en timed in shift mode; slack open),-4.2,-16.1,-8.1,,0,4223.6
