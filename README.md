@@ -30,13 +30,14 @@ check margins and, in the fast view, the earliest output arrivals
 (`runs/tile_views_derated.rst`).
 
 The cluster (route 10 with repair 13) routes to GDS with no router marker.
-Its sign-off 12 fails only on slack: setup at SS by 4.2 ps on 11 endpoints
+Its sign-off 12 ends SIGNOFF OPEN, 28 checks passed and slack open on its
+`signoff/pending` row: setup at SS by 4.2 ps on 11 endpoints
 (store-data inputs of tiles 3 and 4, and the enable of `g_link[0]`'s request
 clock gate) and hold at FF by 8.1 ps on 27 endpoints (`g_link[5]` registers
 fed by tile 5's response outputs), the paths that sign-off 11 missed on the
 flow of b1695c5 (`runs/cluster_eco_11.rst`). Its port skew of `clk_core`
-at FF, 55.4 ps against a limit of 55.6 ps, now meets it by 0.1 ps. In shift mode its 5,027 scan enables and the six tiles' `scan_en`
-pins are timed, with at least +4,337.7 ps of setup at SS and +18.3 ps of
+at FF, 55.4 ps against a limit of 55.6 ps, now meets it by 0.1 ps. In shift
+mode its 5,027 scan enables and the six tiles' `scan_en` pins are timed, with at least +4,337.7 ps of setup at SS and +18.3 ps of
 hold at FF. Its last passing sign-off, sign-off 10, was on the earlier tile
 views (`runs/cluster_eco_10.rst`). Both repair stages judge hold at the fast
 corner in an OpenROAD session of that corner alone, since a session with
