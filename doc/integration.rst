@@ -95,5 +95,7 @@ BUFx4 driver on every input, are assumed.
 Scan is mux-D with ``scan_en`` as the shift enable. Each tile has eight
 chains and the cluster six of its own, three in each clock domain, on the
 scan port bits given in the interface, section 2. A shift clock of 100 MHz on
-both clock pins is assumed. Clock gates pass the clock while ``scan_en`` is
+both clock pins is assumed, with ``scan_en`` and the scan inputs driven 0
+to 4 ns after the registers' mean clock arrival; ``scan_en`` is timed in that
+window to every scan flop and clock gate. Clock gates pass the clock while ``scan_en`` is
 1.
